@@ -4,7 +4,7 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 CONFIG := signoff/$(DESIGN).toml
 GRID_RUN := build/grid/signoff
-THREADS ?= 8
+THREADS ?= 14
 
 export THREADS
 export TMPDIR ?= /tmp
@@ -219,7 +219,7 @@ signoff: $(BUILD)/6_final.gds $(GRID_RUN)/report.json
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { failed=1; echo "signoff: $$check failed"; }; \
 	done; \
-	signoff run $(CONFIG) || failed=1; \
+	signoff run $(CONFIG) --record || failed=1; \
 	exit $$failed
 
 # floorplan and scan targets on the placed design
