@@ -210,16 +210,21 @@ picture-final: $(BUILD)/6_final.odb
 	ODB=$< IMAGE=runs/$(DESIGN).png LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" \
 	  xvfb-run -a $(OPENROAD) -gui flow/scripts/picture.tcl > $(LOGS)/picture_final.log 2>&1
 
-# The whole sign-off: every stage to the GDS, the grid run and the project's
-# own checks, then the command. A failing check does not stop the others.
+# The whole sign-off: every stage to the GDS and the grid run, then the
+# command's whole run beside the project's own checks, which read the grid run
+# and the final database and write nothing that the command reads. A failing
+# check does not stop the others; the command's log is kept in the logs folder.
 OWN_CHECKS := check-em-bad grid-geometry supply-em ir-report clock-report gl-sim check-lockups signal-layers probes
+SIGNOFF_CORES ?= 12
 
 signoff: $(BUILD)/6_final.gds $(GRID_RUN)/report.json
-	@failed=0; \
+	@mkdir -p $(LOGS); failed=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record > $(LOGS)/signoff.log 2>&1 & whole=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { failed=1; echo "signoff: $$check failed"; }; \
 	done; \
-	signoff run $(CONFIG) --record || failed=1; \
+	wait $$whole || failed=1; \
+	tail -n 60 $(LOGS)/signoff.log; \
 	exit $$failed
 
 # floorplan and scan targets on the placed design
