@@ -45,7 +45,7 @@ run = mkdir -p $(LOGS) $(REPORTS) && start=$$(date +%s) && \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
   [ $$status -eq 0 ] || { tail -n 30 $(LOGS)/$(1).log; exit $$status; }
 
-.PHONY: all synth floorplan pdn gpl scan place cts grt route eco mend final grid-run supply-em ir-report clock-report check-em-bad gl-sim gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
+.PHONY: all synth floorplan pdn gpl scan place cts grt route eco mend final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
 
 all: flow
 
@@ -201,6 +201,16 @@ $(HANDOFF)/handoff.ok: $(BUILD)/sums/handoff
 	  [ -s $(HANDOFF)/$$view ] || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
 	@touch $@
+
+# the hand-off's annotation check must refuse a SPEF with 200 nets taken out
+check-handoff-bad: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	@if CORNER=fast ODB=$(BUILD)/6_final.odb HANDOFF=build/handoff_bad DAMAGE=tests/cases/handoff_damage.tcl \
+	    $(OPENROAD) flow/scripts/handoff.tcl > $(LOGS)/check_handoff_bad.log 2>&1; then \
+	  echo "the hand-off passed a SPEF with nets taken out"; exit 1; \
+	fi
+	@grep "^parasitic annotation" $(LOGS)/check_handoff_bad.log
+	@echo "the hand-off refused the spoiled SPEF, as it must"
 
 # layout pictures of the placed and the final design, for the run records
 picture: $(BUILD)/3_place.odb

@@ -438,8 +438,10 @@ Open items
   The self-test is kept clear of these writes by the records unit's own
   assertion, which holds the self-test port shut until the hold register is
   set, and which is on in every run.
-- The probe build is not in the sign-off run or in ``make ci``. It was run by
-  hand, and it needs a target of its own.
+- The probe build is not in the sign-off run or in ``make ci``. ``make
+  probes`` (``tests/run_probes.sh``) builds it and runs it, and ``make
+  signoff`` runs that target among the project's own checks, where the
+  hold_start run fails as above.
 - The result port has no flow control at the pins, and records take 520 of at
   least 1,024 ``clk`` cycles, so neither record FIFO fills in operation and
   the drop flags can be reached only through the probe.

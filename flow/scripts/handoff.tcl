@@ -46,13 +46,86 @@ proc view {path} {
   return $path
 }
 
-# The kit's extraction rules hold a single model, so the SPEF of every corner
-# is this one extraction written under the corner's name.
+# The kit's extraction rules hold a single model. Each corner's SPEF is that
+# extraction at sign-off's corner scaling, as in extract_corner.tcl: ground and
+# coupling capacitance times 1.12 at slow, 1.0 at typical and 0.88 at fast,
+# resistance nominal.
+set cap_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef [view $handoff/${design}_$corner_name.spef]
-if {[catch {exec grep -q {^\*D_NET} $handoff/${design}_$corner_name.spef}]} {
+if {$cap_factor != 1.0} {
+  adjust_rc -cc_factor $cap_factor -gndc_factor $cap_factor
+}
+set spef [view $handoff/${design}_$corner_name.spef]
+write_spef $spef
+if {[catch {exec grep -q {^\*D_NET} $spef}]} {
   error "no parasitics extracted, so the database is not routed"
+}
+
+# The extraction does not annotate the timer: the timing model is written
+# from the SPEF read back. DAMAGE (make check-handoff-bad) spoils it first.
+if {[info exists ::env(DAMAGE)]} {
+  source $::env(DAMAGE)
+}
+read_spef $spef
+
+# Every driver whose net reaches a load must carry parasitics. Two kinds may
+# have none: outputs that drive nothing (the clock tree's dummy loads), and
+# the nets of the bond pads, where a port, its bond pad cell and its pad
+# cell's pad pin meet with no wire.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set bare 0
+set idle 0
+set bond 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    set pad_driver [expr {[string match sg13g2_IOPad* $master] || [string match bondpad_* $master]}]
+  } else {
+    set driver [get_ports -quiet $name]
+    if {$driver eq ""} {
+      error "parasitic annotation: cannot read the line '$line'"
+    }
+    set net [get_nets -quiet $name]
+    set pad_driver 1
+  }
+  set loads {}
+  if {$net ne "" && $net ne "NULL"} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] in {input inout} && [get_full_name $pin] ne $name} {
+        lappend loads $pin
+      }
+    }
+  }
+  set pad_loads 0
+  foreach pin $loads {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match sg13g2_IOPad* $master] || [string match bondpad_* $master]} {
+      incr pad_loads
+    }
+  }
+  if {[llength $loads] == 0} {
+    incr idle
+  } elseif {$pad_driver && $pad_loads == [llength $loads]} {
+    incr bond
+  } else {
+    incr bare
+    if {$bare <= 10} {
+      puts "no parasitics on [get_full_name $net], driven by $name, [llength $loads] loads"
+    }
+  }
+}
+puts "parasitic annotation: $bare drivers of loaded nets without parasitics; $idle drivers of no load and $bond bond pad nets, without wire"
+if {$bare > 0} {
+  error "$bare loaded nets carry no parasitics in the $corner timing model"
 }
 
 write_timing_model -library_name ${design}_$corner_name [view $handoff/${design}_$corner_name.lib]

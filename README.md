@@ -115,7 +115,8 @@ with the IHP SG13G2 kit at `$PDK_ROOT`.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the model's self-test, the builds at `MODES` = 8 and 10, the flow through placement, the floorplan check and its refusal of a damaged floorplan, `signoff run --early` on the placed database, the EM, signal-layer, lockup and open-net checks on their clean and damaged cases |
 | `make gds` | every stage to `build/hrx_chip/6_final.gds` (on 14 threads by default; `THREADS` sets the count, and a run repeats exactly only at the same count) |
 | `make signoff` | the GDS and the grid run, then the whole sign-off run (`signoff run --record`, on `SIGNOFF_CORES` = 12) beside the project's own checks |
-| `make handoff` | LEF, Liberty by corner, netlist, SPEF and SDC of the final design |
+| `make handoff` | LEF, Liberty by corner, netlist, SPEF and SDC of the final design; each corner's SPEF at sign-off's capacitance scaling, read back before its timing model, which fails if a loaded net has no parasitics |
+| `make check-handoff-bad` | the hand-off's refusal of a SPEF with 200 nets taken out (needs the final database) |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link
