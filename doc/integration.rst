@@ -162,11 +162,11 @@ their switching current through the ring from the I/O supply pads at the east
 end of the south side (positions 13 to 16) and of the north side (14 to 16).
 Board decoupling for IOVDD belongs at those pads.
 
-On run 17's final layout, at 1.25 times the peak workload's power, the grid
+On run 18's final layout (bit-identical to run 17's), at 1.25 times the peak workload's power, the grid
 measured:
 
 =========================== ============================== =========================================
-check                       specification                  run 17
+check                       specification                  run 18
 =========================== ============================== =========================================
 static drop                 2 % of 1.2 V per rail          0.446 % on VDD, 0.529 % on VSS
 supply EM, every wire and   under half of the LEF limit    worst 81 % of the bar (a Metal1 rail),
@@ -176,7 +176,7 @@ via                                                        pad entries at most 2
 
 The design plan (Power grid, Electromigration) also gives a Black's-law
 estimate of 0.183 of the LEF limit, which rests on copper's parameters. The
-EM check lists the 542 items of run 17 that are above it as an analysis, and
+EM check lists the 542 items of run 18 that are above it as an analysis, and
 the specification's bar is the one that binds.
 
 Clocks
@@ -335,9 +335,9 @@ Power
 -----
 
 At the peak workload the chip takes 125.6 mW at the typical corner, of which
-120.0 mW is drawn from the core supply (run 17). From VDD
+120.0 mW is drawn from the core supply (run 18). From VDD
 that is about 100 mA at 1.2 V. The figure is sign-off's power analysis of
-run 17's final layout. Its switching activity is the bench's workload run,
+run 18's final layout. Its switching activity is the bench's workload run,
 with every channel active, full-scale input and the shortest interval (256
 samples) at 32 MS/s, and all 288,901 pins were annotated. The static drop
 and EM figures are taken at 1.25 times this load. MBIST's own power near the
@@ -371,7 +371,7 @@ directly and must stay high, and it holds off the SPI slave's clear by
 ``spi_csn``, so ``spi_miso`` is driven whatever the level of ``spi_csn``.
 
 There are eight chains. Chain c runs from ``adc_d[c]`` to ``res_d[c]`` for
-c = 0 to 7 and holds 1,263 or 1,264 of the 10,109 scan flops (run 11), so a
+c = 0 to 7 and holds 1,263 or 1,264 of the 10,109 scan flops (run 18), so a
 full load takes 1,264 shift cycles, about 51 µs at 25 MHz.
 
 1. With ``clk`` stopped low, set ``test_mode`` and ``scan_en`` high.
@@ -383,8 +383,10 @@ full load takes 1,264 shift cycles, about 51 µs at 25 MHz.
    pulses, stop ``clk`` low again and raise ``scan_en``.
 
 The 5 ns minimum at the inputs holds the scan data against the ``clk`` tree,
-which the plan budgets at 3.5 ns. In run 11 the shift on the final netlist
-passed through every chain with no wrong bit (``make gl-sim``). Capture has
+which the plan budgets at 3.5 ns. In run 18 the shift on the final netlist
+passed through every chain with no wrong bit, 2,721 shift cycles in all
+(``make gl-sim``), and each of the 9 domain changes along the chains has its
+lockup latch (``make check-lockups``). Capture has
 no constraint set of its own, so its functional paths with ``test_mode`` high
 are not timed, and scan capture is not simulated on the netlist.
 
@@ -408,15 +410,17 @@ both ports of the two record FIFOs included, and destroys their contents.
 5. Lower ``mbist_en`` and repeat boot steps 4 to 8 before the datapath is
    used again.
 
-In run 11 the final netlist finished the test in 5,138 cycles with
+In run 18 the final netlist finished the test in 5,138 cycles with
 ``mbist_fail`` low, and flagged a memory model with one stuck cell
 (``make gl-sim``).
 
 Views
 -----
 
-``make handoff`` writes the views of the final design. None is committed, and
-no run record shows them written yet.
+``make handoff`` writes the views of the final design, one OpenROAD session
+per corner, and fails when a view is missing or empty. None is committed. Run
+18's views were written at release 1.0's commit from run 18's final
+database.
 
 ========= ==================================================================
 view      content
@@ -424,16 +428,19 @@ view      content
 GDS       the routed die with seal ring and fill (``make gds``)
 LEF       abstract of the die, with its size, bond-pad pins and obstructions
 Liberty   timing model of ``hrx_chip`` at its pins in func mode, one for each
-          of the slow, typical and fast corners
+          of the slow, typical and fast corners, written from that corner's
+          SPEF read back, without the SDC's driving cells
 netlist   final Verilog netlist of ``hrx_chip``, pad cells included
-SPEF      parasitics extracted from the routed die
-SDC       the func mode's constraints
+SPEF      parasitics extracted from the routed die, one per corner: the
+          kit's rules are nominal only, so the slow and fast files carry the
+          capacitance times 1.12 and 0.88, as sign-off times them
+SDC       the constraints of each mode: func, shift and mbist
 ========= ==================================================================
 
 Open items
 ----------
 
-The chip is not signed off. These items are open in run 17:
+The chip is not signed off. These items are open in run 18:
 
 - ``spi_miso`` is timed 0.25 pF beyond its pad's tables at 10 pF of board
   load (Loads); at slow the flop into ``spi_miso`` drives 659 fF against

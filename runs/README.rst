@@ -43,6 +43,9 @@ run netlist and flow                       stage     WNS (ns)  TNS (ns)   hold  
 17  run 16's repaired database, mend      GDS       0.148     0          met      0          0     \-
     stage and fill of 294eba4, whole
     sign-off run
+18  clean checkout of 6bd2cba (flow of    GDS       0.148     0          met      0          0     \-
+    294eba4, 14 threads), make signoff;
+    final database equal to run 17's
 === ====================================== ========= ========= ========== ======== ========== ===== ============
 
 From run 11 on, the flow runs to the filled GDS. Timing at placement and
@@ -74,7 +77,10 @@ The records beside this file give the runs that decided something:
 - ``closure_run17.rst``: run 17, the mend stage after the repair rounds (open
   nets found in the extraction and routed again, last repairs at sign-off's
   corner scaling) and the fill on the drawing grid, to a whole sign-off run.
+- ``closure_run18.rst``: run 18, the first ``make signoff`` from a clean
+  checkout through every stage with no step by hand, its hand-off views and
+  ``signoff run --release`` on release 1.0.
 
 ``hrx_chip_place.png`` is the placed die of run 10, written by ``make
 picture``; ``hrx_chip.png`` the routed die of run 17, by ``make
-picture-final``.
+picture-final``, which is run 18's too (one final database).
