@@ -93,7 +93,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
   place as a change, so a pin swap there would keep its old wires; no LVS has
   shown one, and the mend stage counts pin connections too.
 - The probe build's `hold_start` check fails: a FIFO write under the
-  undelayed hold after a restart (design review R3-7).
+  undelayed hold after a restart (design review R3-7). Listed as the
+  project's own row `probes` after release 1.0, whose list left it to this
+  README.
 - The cell count is about twice the planned 33,000.
 - Findings of the design review (`doc/design_review.rst`) marked open.
 
