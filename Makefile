@@ -27,10 +27,13 @@ ECO_IN := $(BUILD)/5_2_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl f
 MEND_IN := $(BUILD)/5_3_eco.odb flow/scripts/extract_corner.tcl flow/scripts/net_pins.tcl scripts/check_opens.py \
   flow/scripts/mend.tcl flow/settings/mend.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/place.tcl \
   flow/sdc/func.sdc $(KIT)
-FINAL_IN := $(BUILD)/5_4_mend.odb flow/scripts/final.tcl $(KIT)
+ELECTRICAL_IN := $(BUILD)/5_4_mend.odb flow/scripts/extract_corner.tcl flow/scripts/net_pins.tcl scripts/check_opens.py \
+  flow/scripts/electrical.tcl flow/settings/electrical.tcl flow/settings/route.tcl flow/settings/place.tcl \
+  flow/sdc/func.sdc flow/sdc/board.sdc $(KIT)
+FINAL_IN := $(BUILD)/5_5_electrical.odb flow/scripts/final.tcl $(KIT)
 GDS_IN := $(BUILD)/6_final.odb $(BUILD)/6_final.def flow/scripts/gds.tcl flow/scripts/gds.py \
   flow/scripts/fill.py flow/settings/gds.tcl flow/settings/kit.tcl
-HANDOFF_IN := $(BUILD)/6_final.odb flow/scripts/handoff.tcl flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/mbist.sdc \
+HANDOFF_IN := $(BUILD)/6_final.odb flow/scripts/handoff.tcl flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/mbist.sdc flow/sdc/board.sdc \
   flow/settings/kit.tcl
 HANDOFF := $(BUILD)/handoff
 CHECK_IN := $(BUILD)/2_1_floorplan.odb $(BUILD)/3_place.odb scripts/check_floorplan.tcl flow/settings/place.tcl
@@ -45,7 +48,7 @@ run = mkdir -p $(LOGS) $(REPORTS) && start=$$(date +%s) && \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
   [ $$status -eq 0 ] || { tail -n 30 $(LOGS)/$(1).log; exit $$status; }
 
-.PHONY: all synth floorplan pdn gpl scan place cts grt route eco mend final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
+.PHONY: all synth floorplan pdn gpl scan place cts grt route eco mend electrical final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
 
 all: flow
 
@@ -60,6 +63,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 mend: $(BUILD)/5_4_mend.odb
+electrical: $(BUILD)/5_5_electrical.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 handoff: $(HANDOFF)/handoff.ok
@@ -87,7 +91,9 @@ $(BUILD)/sums/eco: FORCE $(BUILD)/5_2_route.odb
 	@$(call checksum,$(ECO_IN))
 $(BUILD)/sums/mend: FORCE $(BUILD)/5_3_eco.odb
 	@$(call checksum,$(MEND_IN))
-$(BUILD)/sums/final: FORCE $(BUILD)/5_4_mend.odb
+$(BUILD)/sums/electrical: FORCE $(BUILD)/5_4_mend.odb
+	@$(call checksum,$(ELECTRICAL_IN))
+$(BUILD)/sums/final: FORCE $(BUILD)/5_5_electrical.odb
 	@$(call checksum,$(FINAL_IN))
 $(BUILD)/sums/gds: FORCE $(BUILD)/6_final.odb
 	@$(call checksum,$(GDS_IN))
@@ -176,8 +182,35 @@ $(BUILD)/5_4_mend.odb: $(BUILD)/sums/mend
 	[ ! -s $(BUILD)/5_4_mend_check.opens ] || { echo "mend: open nets remain after the last round"; exit 1; }; \
 	cp $$input $@
 
+# Electrical rounds: each extracts its input, which must have no open net,
+# and fixes every pin over its slew, capacitance or fanout limit at its
+# driver. They stop when a round changes nothing, whose input was checked at
+# its start, and a database from a round that changed something is checked
+# after the last.
+ELECTRICAL_ROUNDS := $(shell sed -n 's/^set electrical_rounds {\(.*\)}/\1/p' flow/settings/electrical.tcl)
+
+$(BUILD)/5_5_electrical.odb: $(BUILD)/sums/electrical
+	@[ -n "$(ELECTRICAL_ROUNDS)" ] || { echo "electrical: no rounds in flow/settings/electrical.tcl"; exit 1; }
+	@input=$(BUILD)/5_4_mend.odb; \
+	for round in $(ELECTRICAL_ROUNDS); do \
+	  stem=$(BUILD)/5_5_electrical_$${round}; \
+	  $(call opens,$$input,5_5_electrical_$${round}) || exit 1; \
+	  [ ! -s $$stem.opens ] || { echo "electrical: open nets in the round's input"; exit 1; }; \
+	  $(call run,5_5_electrical_$${round},ROUTE=$$input SPEF_SLOW=$${stem}_slow.spef SPEF_FAST=$${stem}_fast.spef ODB=$$stem.odb \
+	    ROUND=$$round CHANGES=$$stem.changes REPORTS=$(REPORTS) $(OPENROAD) flow/scripts/electrical.tcl) || exit 1; \
+	  changes=$$(cat $$stem.changes); \
+	  echo "electrical round $$round: $$changes nets routed again"; \
+	  [ "$$changes" != 0 ] || { checked=1; break; }; \
+	  input=$$stem.odb; checked=0; \
+	done; \
+	if [ "$$checked" != 1 ]; then \
+	  $(call opens,$$input,5_5_electrical_check) || exit 1; \
+	  [ ! -s $(BUILD)/5_5_electrical_check.opens ] || { echo "electrical: open nets remain after the last round"; exit 1; }; \
+	fi; \
+	cp $$input $@
+
 $(BUILD)/6_final.odb: $(BUILD)/sums/final
-	@$(call run,6_final,ECO=$(BUILD)/5_4_mend.odb ODB=$@ $(OPENROAD) flow/scripts/final.tcl)
+	@$(call run,6_final,ECO=$(BUILD)/5_5_electrical.odb ODB=$@ $(OPENROAD) flow/scripts/final.tcl)
 
 # stream with the seal ring, then metal and front-end fill
 $(BUILD)/6_final.gds: $(BUILD)/sums/gds
@@ -227,7 +260,7 @@ picture-final: $(BUILD)/6_final.odb
 OWN_CHECKS := check-em-bad grid-geometry supply-em ir-report clock-report gl-sim check-lockups signal-layers probes
 SIGNOFF_CORES ?= 12
 
-signoff: $(BUILD)/6_final.gds $(GRID_RUN)/report.json
+signoff: $(BUILD)/6_final.gds $(GRID)/sources.sha256
 	@mkdir -p $(LOGS); failed=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record > $(LOGS)/signoff.log 2>&1 & whole=$$!; \
 	for check in $(OWN_CHECKS); do \
@@ -259,22 +292,36 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 $(GRID_RUN)/report.json: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	-signoff run $(CONFIG) --only power,ir,parasitics --out $(GRID_RUN)
 
-grid-run: $(GRID_RUN)/report.json
+# The EM and drop checks read copies of the run's files in the design's own
+# build folder, with the run's checksums beside them. Sign-off's copy of the
+# project leaves out a run folder's large files, which the EM check's planted
+# fault needs.
+GRID := $(BUILD)/grid
+GRID_FILES := report.json ir/VDD.current.csv ir/VSS.current.csv ir/VDD.voltage.csv ir/VSS.voltage.csv ir/VDD.log ir/VSS.log \
+  power/power.log power/unannotated.txt
+
+$(GRID)/sources.sha256: $(GRID_RUN)/report.json
+	rm -rf $(GRID) && mkdir -p $(GRID)/ir $(GRID)/power
+	cd $(GRID_RUN) && sha256sum $(GRID_FILES) > $(CURDIR)/$(GRID)/sources.sha256.new
+	for file in $(GRID_FILES); do cp $(GRID_RUN)/$$file $(GRID)/$$file || exit 1; done
+	mv $(GRID)/sources.sha256.new $@
+
+grid-run: $(GRID)/sources.sha256
 
 # The grid's shapes are read from the run's database once, into a file that
 # the check and its planted fault read.
-GRID_GEOMETRY := build/grid/supply_geometry.json
+GRID_GEOMETRY := $(GRID)/supply_geometry.json
 
-grid-geometry:
+grid-geometry: $(GRID)/sources.sha256
 	openroad -python -no_splash -exit scripts/supply_em.py --dump-geometry $(GRID_RUN)/layout/final.odb $(GRID_GEOMETRY) VDD VSS
 
 supply-em:
 	@mkdir -p $(REPORTS)
-	@set -o pipefail; python3 scripts/supply_em.py --run $(GRID_RUN) --geometry $(GRID_GEOMETRY) | tee $(REPORTS)/supply_em.rpt
+	@set -o pipefail; python3 scripts/supply_em.py --run $(GRID) --geometry $(GRID_GEOMETRY) | tee $(REPORTS)/supply_em.rpt
 
 ir-report:
 	@mkdir -p $(REPORTS)
-	@set -o pipefail; python3 scripts/ir_report.py --run $(GRID_RUN) --geometry $(GRID_GEOMETRY) | tee $(REPORTS)/ir.rpt
+	@set -o pipefail; python3 scripts/ir_report.py --run $(GRID) --geometry $(GRID_GEOMETRY) | tee $(REPORTS)/ir.rpt
 
 clock-report:
 	@mkdir -p $(REPORTS)

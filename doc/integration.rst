@@ -253,7 +253,8 @@ Port timing
 -----------
 
 Sign-off times every port at its pin. Every input is driven through the
-kit's ``sg13g2_buf_8`` and every output drives 10 pF. The board and the
+kit's ``sg13g2_buf_8``, ``spi_miso`` drives 9.7 pF and every other output
+drives 10 pF. The board and the
 devices on it must meet the input figures, and the chip must meet the output
 figures. The design plan (Port timing) derives the chip's margins against
 them. Run 11 missed setup inside the core, so these figures are requirements
@@ -315,17 +316,20 @@ output                         cell                         timed into  tables e
 ``res_d``, ``res_frame``,      ``sg13g2_IOPadOut16mA``      10 pF       15 pF         10 pF
 ``res_clk``, ``mbist_done``,
 ``mbist_fail``
-``spi_miso``                   ``sg13g2_IOPadTriOut16mA``   10 pF       10 pF         9.75 pF
+``spi_miso``                   ``sg13g2_IOPadTriOut16mA``   9.7 pF      10 pF         9.7 pF
 ============================== ============================ =========== ============= =================
 
-Every output is timed into 10 pF. The tri-state pad's Liberty tables end at
-10 pF, and on the chip the pad's own pin adds 0.25 pF (the kit's Liberty), so
-at 10 pF of board load ``spi_miso`` is timed 0.25 pF beyond the tables, where
-its delay is extrapolated. Every tri-state pad of the kit ends its tables at
-10 pF, and this is an open item. The pads' own ``max_capacitance`` is below
+The SPI output's board load is 9.7 pF. The tri-state pad's Liberty tables end
+at 10 pF, as on every tri-state pad of the kit, and the pad's own pin adds
+0.25 pF (the kit's Liberty), so 9.7 pF keeps ``spi_miso`` within them. The
+other outputs are timed into 10 pF. The pads' own ``max_capacitance`` is below
 10 pF at every corner, and sign-off accepts the board load on them as a
-listed exception. An input pad
-presents 0.22 pF at its pin to the board.
+listed exception. An input pad presents 0.22 pF at its pin to the board.
+
+The stages up to the mend rounds time every output into 10 pF, from the
+functional constraints. The SPI output's load is set in a file of its own
+(``flow/sdc/board.sdc``), which sign-off, the electrical rounds and the
+hand-off read after each mode's constraints.
 
 Inputs are timed with the edge of ``sg13g2_buf_8``. A slower board edge adds
 to the input pad's delay and comes out of the margins that the design plan
@@ -378,7 +382,8 @@ full load takes 1,264 shift cycles, about 51 µs at 25 MHz.
 2. Run ``clk`` at 25 MHz. Drive ``adc_d[7:0]`` from 5 ns to 15 ns after each
    rising edge at the pins, and strobe ``res_d[7:0]`` 10 ns before the next
    rising edge. ``adc_d[11:8]``, ``spi_mosi`` and ``spi_csn`` are timed in
-   the same window, and every output is timed into 10 pF.
+   the same window, and every output is timed into 10 pF (``spi_miso`` into
+   9.7 pF).
 3. For capture, stop ``clk`` low, lower ``scan_en``, give the capture
    pulses, stop ``clk`` low again and raise ``scan_en``.
 

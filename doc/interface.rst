@@ -174,6 +174,7 @@ timing at the pins                    value
 ``spi_sck`` period                    40 ns minimum
 ``spi_mosi``, ``spi_csn``             valid 0 ns to 18 ns after the falling edge
 ``spi_miso``                          valid from 18 ns after a rising edge until the next rising edge
+``spi_miso`` board load               9.7 pF maximum, with the 0.25 pF of the pad's own pin
 ``spi_csn`` high between transactions 200 ns minimum
 ``spi_csn`` fall to first rising edge 40 ns minimum (``spi_sck`` low)
 ``spi_sck`` high and low time         20 ns minimum

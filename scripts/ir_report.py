@@ -542,7 +542,7 @@ def print_division(net, division):
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop at 1.25 times the sign-off workload's power")
     parser.add_argument("--run", required=True, help="sign-off output folder with ir/NET.log and NET.voltage.csv")
-    parser.add_argument("--geometry", default="build/grid/supply_geometry.json",
+    parser.add_argument("--geometry", default="build/hrx_chip/grid/supply_geometry.json",
                         help="grid geometry that the EM check writes from the run's database")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                       "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))

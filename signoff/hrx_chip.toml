@@ -11,15 +11,15 @@ gds = "build/hrx_chip/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/func.sdc"]
+sdc = ["flow/sdc/func.sdc", "flow/sdc/board.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/shift.sdc"]
+sdc = ["flow/sdc/shift.sdc", "flow/sdc/board.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["flow/sdc/func.sdc", "flow/sdc/mbist.sdc"]
+sdc = ["flow/sdc/func.sdc", "flow/sdc/mbist.sdc", "flow/sdc/board.sdc"]
 
 # the memory self-test runs with the functional clocks and pin timing
 [[timing.clock]]
@@ -60,6 +60,7 @@ input_ns = [0.0, 18.0]
 name = "spi_miso"
 modes = ["mbist"]
 output_ns = [0.0, 18.0]
+load_ff = 9700
 
 [[timing.port]]
 name = "res_d*"
@@ -106,6 +107,7 @@ output_ns = [0.0, 10.0]
 name = "spi_miso"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+load_ff = 9700
 
 [[timing.port]]
 name = "mbist_done"
@@ -143,10 +145,10 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
-# output pads' own limits lie below the board's 10 pF
+# output pads' own limits lie below the board's load
 [[timing.macro_pin]]
 name = ["u_pad_res_d_*/pad", "u_pad_res_clk/pad", "u_pad_res_frame/pad", "u_pad_spi_miso/pad", "u_pad_mbist_done/pad", "u_pad_mbist_fail/pad"]
-reason = "the board loads each output with 10 pF, beyond the pad's Liberty limit; within the tables of the 16 mA output pads, which end at 15 pF, and 0.25 pF beyond those of the tri-state pad on spi_miso (a pending row)"
+reason = "the board loads each output with 10 pF (spi_miso with 9.7 pF), beyond the pad's Liberty limit and within its tables: the 16 mA output pads' end at 15 pF, and the tri-state pad's at 10 pF, which its 9.7 pF and its own 0.25 pF meet"
 
 # scan flops are swapped in at placement and stitched later
 [[inserted]]
@@ -215,7 +217,7 @@ reason = "ADC FIFO words, read only after the write pointer has crossed into clk
 # times larger, as a grid drawn too thin for its load would carry.
 [[fault]]
 name = "supply_em_overload"
-needs = ["build/grid/signoff/ir/VDD.current.csv", "build/grid/signoff/ir/VSS.current.csv", "build/grid/supply_geometry.json"]
-build = "python3 tests/faults/scale_grid_current.py build/grid/signoff 3.0"
+needs = ["build/hrx_chip/grid/ir/VDD.current.csv", "build/hrx_chip/grid/ir/VSS.current.csv", "build/hrx_chip/grid/supply_geometry.json"]
+build = "python3 tests/faults/scale_grid_current.py build/hrx_chip/grid 3.0"
 command = "make supply-em"
 says = "FAIL supply EM"

@@ -32,6 +32,7 @@ if {$dropped == 0} {
   error "func.sdc has no set_driving_cell line to leave out of the timing model's constraints"
 }
 read_sdc $model_sdc
+read_sdc $flow/sdc/board.sdc
 file delete $model_sdc
 set_propagated_clock [all_clocks]
 
@@ -139,9 +140,9 @@ if {$corner eq "slow"} {
   # stand in, because this OpenSTA keeps one set of constraints in a session
   # and writes it for every mode read with read_sdc -mode.
   set modes {
-    func {func.sdc}
-    shift {shift.sdc}
-    mbist {func.sdc mbist.sdc}
+    func {func.sdc board.sdc}
+    shift {shift.sdc board.sdc}
+    mbist {func.sdc mbist.sdc board.sdc}
   }
   dict for {mode files} $modes {
     set out [open [view $handoff/${design}_$mode.sdc] w]
