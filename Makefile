@@ -182,11 +182,11 @@ $(BUILD)/5_4_mend.odb: $(BUILD)/sums/mend
 	[ ! -s $(BUILD)/5_4_mend_check.opens ] || { echo "mend: open nets remain after the last round"; exit 1; }; \
 	cp $$input $@
 
-# Electrical rounds: each extracts its input, which must have no open net,
-# and fixes every pin over its slew, capacitance or fanout limit at its
-# driver. They stop when a round changes nothing, whose input was checked at
-# its start, and a database from a round that changed something is checked
-# after the last.
+# Electrical rounds: each extracts its input, fixes every pin over its slew,
+# capacitance or fanout limit at its driver and routes those nets and the
+# extraction's open nets again. They stop when a round changes nothing, so
+# that its input had no open net, and a database from a round that changed
+# something is checked after the last.
 ELECTRICAL_ROUNDS := $(shell sed -n 's/^set electrical_rounds {\(.*\)}/\1/p' flow/settings/electrical.tcl)
 
 $(BUILD)/5_5_electrical.odb: $(BUILD)/sums/electrical
@@ -195,11 +195,10 @@ $(BUILD)/5_5_electrical.odb: $(BUILD)/sums/electrical
 	for round in $(ELECTRICAL_ROUNDS); do \
 	  stem=$(BUILD)/5_5_electrical_$${round}; \
 	  $(call opens,$$input,5_5_electrical_$${round}) || exit 1; \
-	  [ ! -s $$stem.opens ] || { echo "electrical: open nets in the round's input"; exit 1; }; \
-	  $(call run,5_5_electrical_$${round},ROUTE=$$input SPEF_SLOW=$${stem}_slow.spef SPEF_FAST=$${stem}_fast.spef ODB=$$stem.odb \
+	  $(call run,5_5_electrical_$${round},ROUTE=$$input SPEF_SLOW=$${stem}_slow.spef SPEF_FAST=$${stem}_fast.spef OPENS=$$stem.opens ODB=$$stem.odb \
 	    ROUND=$$round CHANGES=$$stem.changes REPORTS=$(REPORTS) $(OPENROAD) flow/scripts/electrical.tcl) || exit 1; \
 	  changes=$$(cat $$stem.changes); \
-	  echo "electrical round $$round: $$changes nets routed again"; \
+	  echo "electrical round $$round: $$(grep -c . $$stem.opens) open nets, $$changes nets routed again"; \
 	  [ "$$changes" != 0 ] || { checked=1; break; }; \
 	  input=$$stem.odb; checked=0; \
 	done; \

@@ -1,6 +1,7 @@
 # One electrical round on the routed design: every pin over its slew,
 # capacitance or fanout limit on this round's extraction is fixed at its
-# driver, the changed nets are routed again and nothing else moves. The
+# driver, the changed and the open nets are routed again and nothing else
+# moves. The
 # resizer's whole-design repair is not used, because it counts antenna diodes
 # as fanout, which sign-off does not (run 17's try cost 0.8 ns of setup).
 set corners {slow fast}
@@ -104,6 +105,24 @@ proc larger_master {name} {
   }
   return ""
 }
+
+# Open nets of this round's extraction are routed again with the changes.
+# Every detailed route on the routed design has split the core's clock root
+# net (clknet_0_clk_core) at least once in runs 16 to 19.
+set opens {}
+set fh [open $::env(OPENS)]
+foreach name [split [string trim [read $fh]] "\n"] {
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "electrical: open net $name is not in the database"
+  }
+  dict set opens $name $net
+}
+close $fh
+puts "electrical: [dict size $opens] open nets"
 
 proc cell_state {inst} {
   set pins {}
@@ -210,7 +229,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-set touched {}
+set touched $opens
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
