@@ -16,6 +16,7 @@ from ir_report import power_run_lines
 
 SCALE = 1.25
 BAR = 0.5
+PAD_SUM_TOLERANCE = 0.01
 
 # Black's law, MTTF ~ j^-n exp(Ea / kT), from the kit's qualification
 # conditions to the product's
@@ -159,6 +160,38 @@ def geometry_from_database(database, nets, work):
     return output
 
 
+# the run's solver inputs: supply voltage, the power of every cell and macro
+# that it drew from the net, and the source boxes on the bond pads
+
+def read_solver_inputs(run, net):
+    path = os.path.join(run, "ir", f"{net}.tcl")
+    if not os.path.exists(path):
+        raise InputError(f"{path}: missing")
+    found = defaultdict(list)
+    for line in open(path):
+        match = re.match(r"set ::so::(volts|watts|sources) (.*)$", line.rstrip("\n"))
+        if match:
+            found[match.group(1)].append(match.group(2))
+    for key in ("volts", "watts", "sources"):
+        if len(found[key]) != 1:
+            raise InputError(f"{path}: {len(found[key])} settings of {key}, one expected")
+    try:
+        volts = float(found["volts"][0].strip('"'))
+        tokens = re.findall(r'"((?:[^"\\]|\\.)*)"', found["watts"][0])
+        if len(tokens) % 2:
+            raise ValueError("odd number of words in the instance powers")
+        watts = [float(value) for value in tokens[1::2]]
+    except ValueError as error:
+        raise InputError(f"{path}: {error}")
+    sources = [(layer, tuple(int(value) for value in box)) for layer, *box in
+               re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', found["sources"][0])]
+    if len(sources) != len(re.findall(r'\[list "\w+" \[list', found["sources"][0])):
+        raise InputError(f"{path}: source boxes not read from {found['sources'][0][:80]}")
+    if volts <= 0 or not watts or not sources:
+        raise InputError(f"{path}: supply {volts} V, {len(watts)} instance powers, {len(sources)} sources")
+    return {"path": path, "volts": volts, "watts": sum(watts), "instances": len(watts), "sources": sources}
+
+
 # spatial index
 
 class RectIndex:
@@ -217,7 +250,42 @@ def read_currents(path, dbu, routing):
 
 # analysis of one net
 
-def analyse_net(net, records, geometry, limits, routing, cut_between, factor, pad_pattern):
+def rect_gap(a, b):
+    return max(a[0] - b[2], b[0] - a[2], 0) + max(a[1] - b[3], b[1] - a[3], 0)
+
+
+# Each source box of the solver lies on one pad's bond pad, and its nodes on
+# every layer are held at the supply, so each record that leaves the box
+# carries current out of it on VDD and into it on VSS, never back. The pad's
+# current is then the sum over the records that cross the box's edge.
+def pad_currents(net, records, sources, pads):
+    if not pads:
+        return {}
+    found = {}
+    for layer, box in sources:
+        pad = min(pads, key=lambda name: min(rect_gap(box, pin[1:]) for pin in pads[name]))
+        if pad in found:
+            raise InputError(f"{net}: two source boxes of the run lie nearest {pad}")
+        found[pad] = [box, 0.0, 0]
+    for pad in pads:
+        if pad not in found:
+            raise InputError(f"{net}: no source box of the run lies on the bond pad of {pad}")
+    boxes = list(found.values())
+    for _, x0, y0, _, x1, y1, current in records:
+        for entry in boxes:
+            box = entry[0]
+            inside0 = box[0] <= x0 <= box[2] and box[1] <= y0 <= box[3]
+            inside1 = box[0] <= x1 <= box[2] and box[1] <= y1 <= box[3]
+            if inside0 != inside1:
+                entry[1] += current
+                entry[2] += 1
+    for pad, (box, current, count) in found.items():
+        if count == 0:
+            raise InputError(f"{net}: no current record leaves the source box of {pad}")
+    return {pad: current for pad, (_, current, _) in found.items()}
+
+
+def analyse_net(net, records, geometry, limits, routing, cut_between, factor, pad_pattern, solver):
     dbu = geometry["dbu"]
     bucket = round(BUCKET_UM * dbu)
     level = {name: index for index, name in enumerate(routing)}
@@ -410,6 +478,7 @@ def analyse_net(net, records, geometry, limits, routing, cut_between, factor, pa
                           "blacks": density / (factor * limit)})
 
     # ring entries beside the supply pads
+    delivered = pad_currents(net, records, solver["sources"], pads)
     entries = []
     for pad in sorted(pads):
         pins = pads[pad]
@@ -423,12 +492,6 @@ def analyse_net(net, records, geometry, limits, routing, cut_between, factor, pa
         if not entry_shapes:
             raise InputError(f"{net}: no grid wire reaches the pin of {pad}")
 
-        def inside(point, rects):
-            return any(x0 <= point[0] <= x1 and y0 <= point[1] <= y1 for _, x0, y0, x1, y1 in rects)
-
-        pad_current = sum(item["current"] for item in judged
-                          if inside(item["ends"][0], pins) != inside(item["ends"][1], pins)
-                          and shape_rects[item["shape"]][0] in {pin[0] for pin in pins})
         wires_in_entry = [item for item in items if item["kind"] == "wire" and item["shape"] in entry_shapes]
         entry_vias = set()
         for via_number, box in enumerate(via_boxes):
@@ -443,7 +506,7 @@ def analyse_net(net, records, geometry, limits, routing, cut_between, factor, pa
             "pad": pad, "net": net,
             "layer": shape_rects[min(entry_shapes)][0],
             "width": entry_width(pins, [shape_rects[shape] for shape in entry_shapes]) / dbu,
-            "current": SCALE * pad_current * 1e3,
+            "current": SCALE * delivered[pad] * 1e3,
             "wire": max(wires_in_entry, key=lambda item: item["ratio"], default=None),
             "cuts": sum(item["cuts"] for item in via_items),
             "via": max(via_items, key=lambda item: item["ratio"], default=None),
@@ -480,7 +543,7 @@ def report(results, factor, worst_count):
     print("ring entries at the supply pads")
     print(f"  {'pad':16} {'net':4} {'layer':10} {'width um':>8} {'pad mA':>8} {'entry mA/um':>11} "
           f"{'bar':>5} {'Black':>6} {'cuts':>5} {'mA/cut':>7} {'bar':>5} {'Black':>6}")
-    for net, (_, entries, _, _, _) in results.items():
+    for net, (_, entries, _, _, _, _) in results.items():
         for entry in entries:
             wire, via = entry["wire"], entry["via"]
             wire_text = (f"{wire['density']:11.3f} {wire['ratio']:5.0%} {wire['blacks']:6.0%}"
@@ -491,7 +554,7 @@ def report(results, factor, worst_count):
                   f"{entry['current']:8.1f} {wire_text} {via_text}")
     print()
     print("worst items by layer (share of the bar, share of the Black's-law limit)")
-    for net, (items, _, pin_only, wires, vias) in results.items():
+    for net, (items, _, pin_only, wires, vias, _) in results.items():
         by_layer = defaultdict(list)
         for item in items:
             by_layer[item["layer"]].append(item)
@@ -510,6 +573,24 @@ def report(results, factor, worst_count):
                 print(f"      {describe(item)}  {item['ratio']:5.0%} {item['blacks']:6.0%}  at {location(item)}")
 
 
+# The pads of a rail must deliver what its cells and macros draw in the same
+# solve, their powers over the solver's supply voltage at the same scale.
+def pad_sums(results):
+    lines, failures = [], []
+    for net, (_, entries, _, _, _, solver) in results.items():
+        if not entries:
+            continue
+        pads = sum(entry["current"] for entry in entries)
+        total = SCALE * solver["watts"] / solver["volts"] * 1e3
+        error = pads / total - 1
+        text = (f"{net}: pads {pads:.2f} mA against {total:.2f} mA drawn by the rail's "
+                f"{solver['instances']} cells and macros ({error:+.2%})")
+        lines.append(text)
+        if abs(error) > PAD_SUM_TOLERANCE:
+            failures.append(text)
+    return lines, failures
+
+
 def judge_net(net, path, geometry, run, limits, routing, cut_between, factor, pad_patterns):
     if net not in geometry.get("nets", {}):
         raise InputError(f"geometry {path} has no net {net}")
@@ -522,12 +603,14 @@ def judge_net(net, path, geometry, run, limits, routing, cut_between, factor, pa
         pattern = pad_patterns.get(net)
         if pattern is None:
             raise InputError(f"no supply pad pattern for {net}")
-        result = analyse_net(net, records, net_geometry, limits, routing, cut_between, factor, pattern or "\0")
+        solver = read_solver_inputs(run, net)
+        result = analyse_net(net, records, net_geometry, limits, routing, cut_between, factor, pattern or "\0",
+                             solver)
     except (KeyError, TypeError, ValueError, IndexError) as error:
         raise InputError(f"geometry {path}, net {net}: {type(error).__name__} {error}")
     if pattern and not result[1]:
         raise InputError(f"{net}: no supply pad matches {pattern}")
-    return result
+    return result + (solver,)
 
 
 def main():
@@ -578,7 +661,8 @@ def main():
         return 2
 
     report(results, factor, arguments.worst)
-    items = [item for net_items, _, _, _, _ in results.values() for item in net_items]
+    sum_lines, sum_failures = pad_sums(results)
+    items = [item for net_items, *_ in results.values() for item in net_items]
     over = [item for item in items if item["ratio"] > 1]
     between = [item for item in items if item["ratio"] <= 1 < item["blacks"]]
     worst = max(items, key=lambda item: item["ratio"])
@@ -586,6 +670,13 @@ def main():
     print(f"{len(between)} items meet the bar but exceed the Black's-law limit for 15 years at 125 C")
     summary = (f"{len(items)} wires and vias of {', '.join(results)}, worst {worst['ratio']:.0%} of the bar "
                f"({worst['layer']} at {location(worst)})")
+    print()
+    print(f"pad currents against the rail totals (within {PAD_SUM_TOLERANCE:.0%})")
+    for line in sum_lines:
+        print(f"  {line}")
+    if sum_failures:
+        print(f"FAIL supply EM: pad currents do not add up to the rail total: {'; '.join(sum_failures)}")
+        return 1
     if over:
         print(f"FAIL supply EM: {len(over)} items over half the LEF limit; {summary}")
         return 1

@@ -4,7 +4,7 @@ import argparse
 import json
 import os
 
-VARIANTS = ("clean", "over_limit", "unknown_layer", "bad_line", "missing_file", "stray_cut")
+VARIANTS = ("clean", "over_limit", "unknown_layer", "bad_line", "missing_file", "stray_cut", "pad_sum")
 
 HEADER = ("Node0 Layer,Node0 X location,Node0 Y location,"
           "Node1 Layer,Node1 X location,Node1 Y location,Current\n")
@@ -107,8 +107,14 @@ def net_case(net, pad_layer, pin_span, pad_current, variant):
     if variant == "stray_cut" and net == "VSS":
         vias.append(["block:stack_Via1", um(250), um(200.22)])
 
+    # the solver's inputs: its supply, the cells' power and a source on the pad
+    drawn = pad_current * (0.8 if variant == "pad_sum" and net == "VSS" else 1.0)
+    solver = (f'set ::so::volts "1.2"\n'
+              f'set ::so::watts [list "u_cell" "{drawn * 1.2e-3:.6e}"]\n'
+              f'set ::so::sources [list [list "{pad_layer}" [list "{um(left)}" "0" "{um(right)}" "{um(15)}"]]]\n')
+
     geometry = {"wires": wires, "vias": vias, "via_definitions": definitions, "pins": pins}
-    return geometry, HEADER + "".join(records)
+    return geometry, HEADER + "".join(records), solver
 
 
 def main():
@@ -124,8 +130,10 @@ def main():
     os.makedirs(os.path.join(arguments.out, "ir"), exist_ok=True)
     for net, pad_layer, pin_span, current in (("VDD", "TopMetal2", (7.5, 72.5), vdd_current),
                                               ("VSS", "TopMetal1", (0.0, 80.0), 100.0)):
-        net_geometry, currents = net_case(net, pad_layer, pin_span, current, arguments.variant)
+        net_geometry, currents, solver = net_case(net, pad_layer, pin_span, current, arguments.variant)
         geometry["nets"][net] = net_geometry
+        with open(os.path.join(arguments.out, "ir", f"{net}.tcl"), "w") as stream:
+            stream.write(solver)
         path = os.path.join(arguments.out, "ir", f"{net}.current.csv")
         if arguments.variant == "missing_file" and net == "VSS":
             if os.path.exists(path):
