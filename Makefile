@@ -369,7 +369,7 @@ check-opens-bad:
 	done
 
 # the EM check must pass the clean case and refuse each damaged one
-EM_CASES := clean:0 over_limit:1 unknown_layer:2 bad_line:2 missing_file:2 stray_cut:2 pad_sum:1
+EM_CASES := clean:0 over_limit:1 unknown_layer:2 bad_line:2 missing_file:2 stray_cut:2 pad_sum:1 crowded_entry:1
 
 check-em-bad:
 	@for entry in $(EM_CASES); do \

@@ -12,6 +12,12 @@ import subprocess
 import sys
 from collections import defaultdict
 
+# the cut model's dense solves run on the project's thread count
+for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, os.environ.get("THREADS", "1"))
+
+import numpy
+
 from ir_report import power_run_lines
 
 SCALE = 1.25
@@ -28,6 +34,12 @@ LIFE_YEARS, LIFE_KELVIN = 15.0, 398.15
 
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+
+# the entry arrays' cut model: plate leads beyond an open edge, and the
+# distance outside an edge at which the net's metal is looked for
+LEAD_UM = 10.0
+PROBE_UM = 2.0
+SIDES = ("west", "east", "south", "north")
 
 # a cut is matched to a via record whose nodes lie within this distance
 CUT_REACH_UM = 12.0
@@ -192,6 +204,125 @@ def read_solver_inputs(run, net):
     return {"path": path, "volts": volts, "watts": sum(watts), "instances": len(watts), "sources": sources}
 
 
+# sheet and cut resistances from the kit: its technology LEF, which the
+# sign-off solver also uses, and its typical ITF
+
+def read_kit_resistances(kit):
+    lef = os.path.join(kit, "libs.ref", "sg13g2_stdcell", "lef", "sg13g2_tech.lef")
+    itf = os.path.join(kit, "libs.tech", "parasitics", "itf", "sg13g2_typ.itf")
+    sets = {}
+    try:
+        text = re.sub(r"#[^\n]*", "", open(lef).read())
+    except OSError as error:
+        raise InputError(f"kit LEF {lef}: {error.strerror}")
+    values = {}
+    for match in re.finditer(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        found = re.search(r"^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;", match.group(2), re.M)
+        if found:
+            values[match.group(1)] = float(found.group(1))
+    sets["technology LEF"] = values
+    try:
+        text = open(itf).read()
+    except OSError as error:
+        raise InputError(f"kit ITF {itf}: {error.strerror}")
+    values = {}
+    for kind, name, body in re.findall(r"^\s*(CONDUCTOR|VIA)\s+(\S+)\s*\{([^}]*)\}", text, re.M):
+        found = re.search(r"\b(?:RPSQ|RPV)\s*=\s*([0-9.eE+-]+)", body)
+        if found:
+            values[name] = float(found.group(1))
+    sets["typical ITF"] = values
+    return sets
+
+
+# Cut currents of one via array per ampere. The two plates are its metal boxes
+# on a grid of half the cut pitch, each with a lead beyond every edge where the
+# net's metal goes on, and each cut is a resistor between them. Current enters
+# evenly over the far end of one lead and leaves over another. Any share of the
+# array's current among its leads is a mix of these single pairs, so the
+# largest cut over the pairs bounds the array for that current. Pairs of leads
+# on one plate give the cut currents of current passing by, for example along
+# the ring.
+def cut_shares(cuts, plates, open_edges, sheet, cut_ohms, divisions=2):
+    xs = sorted({x for x, _ in cuts})
+    ys = sorted({y for _, y in cuts})
+    steps = [b - a for values in (xs, ys) for a, b in zip(values, values[1:]) if b - a > 1e-6]
+    pitch = min(steps) if steps else 2.0
+    step = pitch / divisions
+    origin = (xs[0], ys[0])
+
+    nodes, index = [], {}
+    ports = {}
+    for plate, box in enumerate(plates):
+        x0, y0, x1, y1 = box
+        rects = [box]
+        for side in open_edges[plate]:
+            length = min(LEAD_UM, (y1 - y0) if side in ("west", "east") else (x1 - x0))
+            rects.append({"west": (x0 - length, y0, x0, y1), "east": (x1, y0, x1 + length, y1),
+                          "south": (x0, y0 - length, x1, y0), "north": (x0, y1, x1, y1 + length)}[side])
+        low_i = math.floor((min(r[0] for r in rects) - origin[0]) / step) - 1
+        high_i = math.ceil((max(r[2] for r in rects) - origin[0]) / step) + 1
+        low_j = math.floor((min(r[1] for r in rects) - origin[1]) / step) - 1
+        high_j = math.ceil((max(r[3] for r in rects) - origin[1]) / step) + 1
+        own = []
+        for i in range(low_i, high_i + 1):
+            for j in range(low_j, high_j + 1):
+                x, y = origin[0] + i * step, origin[1] + j * step
+                if any(r[0] - 1e-6 <= x <= r[2] + 1e-6 and r[1] - 1e-6 <= y <= r[3] + 1e-6 for r in rects):
+                    index[(plate, i, j)] = len(nodes)
+                    nodes.append((plate, i, j))
+                    own.append((i, j))
+        for side in open_edges[plate]:
+            axis, pick = {"west": (0, min), "east": (0, max), "south": (1, min), "north": (1, max)}[side]
+            end = pick(node[axis] for node in own)
+            ports[(plate, side)] = [index[(plate, i, j)] for i, j in own if (i, j)[axis] == end]
+
+    count = len(nodes)
+    conductance = numpy.zeros((count, count))
+
+    def join(a, b, value):
+        conductance[a, a] += value
+        conductance[b, b] += value
+        conductance[a, b] -= value
+        conductance[b, a] -= value
+
+    for number, (plate, i, j) in enumerate(nodes):
+        for neighbour in ((plate, i + 1, j), (plate, i, j + 1)):
+            if neighbour in index:
+                join(number, index[neighbour], 1.0 / sheet[plate])
+    pairs = []
+    for x, y in cuts:
+        i, j = round((x - origin[0]) / step), round((y - origin[1]) / step)
+        pairs.append((index[(0, i, j)], index[(1, i, j)]))
+        join(*pairs[-1], 1.0 / cut_ohms)
+
+    columns, kinds = [], []
+    for a in open_edges[0]:
+        for b in open_edges[1]:
+            columns.append(((0, a), (1, b)))
+            kinds.append("array")
+    for plate in (0, 1):
+        edges = open_edges[plate]
+        for first in range(len(edges)):
+            for second in range(first + 1, len(edges)):
+                columns.append(((plate, edges[first]), (plate, edges[second])))
+                kinds.append(plate)
+    if not columns:
+        return None
+    load = numpy.zeros((count, len(columns)))
+    for column, (source, sink) in enumerate(columns):
+        load[ports[source], column] += 1.0 / len(ports[source])
+        load[ports[sink], column] -= 1.0 / len(ports[sink])
+    voltage = numpy.zeros((count, len(columns)))
+    voltage[1:] = numpy.linalg.solve(conductance[1:, 1:], load[1:])
+    bottom = numpy.array([a for a, _ in pairs])
+    top = numpy.array([b for _, b in pairs])
+    currents = numpy.abs(voltage[bottom] - voltage[top]) / cut_ohms
+    shares = {"array": 0.0, 0: 0.0, 1: 0.0}
+    for column, kind in enumerate(kinds):
+        shares[kind] = max(shares[kind], float(currents[:, column].max()))
+    return shares
+
+
 # spatial index
 
 class RectIndex:
@@ -285,7 +416,7 @@ def pad_currents(net, records, sources, pads):
     return {pad: current for pad, (_, current, _) in found.items()}
 
 
-def analyse_net(net, records, geometry, limits, routing, cut_between, factor, pad_pattern, solver):
+def analyse_net(net, records, geometry, limits, routing, cut_between, factor, pad_pattern, solver, kit):
     dbu = geometry["dbu"]
     bucket = round(BUCKET_UM * dbu)
     level = {name: index for index, name in enumerate(routing)}
@@ -479,6 +610,9 @@ def analyse_net(net, records, geometry, limits, routing, cut_between, factor, pa
 
     # ring entries beside the supply pads
     delivered = pad_currents(net, records, solver["sources"], pads)
+    judged_by_layer = defaultdict(list)
+    for item in judged:
+        judged_by_layer[item["layer"]].append(item)
     entries = []
     for pad in sorted(pads):
         pins = pads[pad]
@@ -510,8 +644,83 @@ def analyse_net(net, records, geometry, limits, routing, cut_between, factor, pa
             "wire": max(wires_in_entry, key=lambda item: item["ratio"], default=None),
             "cuts": sum(item["cuts"] for item in via_items),
             "via": max(via_items, key=lambda item: item["ratio"], default=None),
+            "arrays": [array_figures(net, number, geometry, by_cut, judged_by_layer, shapes, kinds, kit, factor,
+                                     limits) for number in sorted(entry_vias)],
         })
     return items, entries, pin_only, len(wires), len(via_records)
+
+
+# one entry array cut by cut, at the worst of the kit's two resistance sets
+def array_figures(net, number, geometry, by_cut, judged, shapes, kinds, kit, factor, limits):
+    dbu = geometry["dbu"]
+    name, x, y = geometry["vias"][number]
+    definition = geometry["via_definitions"][name]
+    layers = (definition["bottom"], definition["top"])
+    cut_layers = {cut[0] for cut in definition["cuts"]}
+    if len(cut_layers) != 1:
+        raise InputError(f"{net}: via {name} has cuts on {len(cut_layers)} layers")
+    cut_layer = cut_layers.pop()
+    cuts = [((x + (x0 + x1) / 2) / dbu, (y + (y0 + y1) / 2) / dbu) for _, x0, y0, x1, y1 in definition["cuts"]]
+    plates = []
+    for layer in layers:
+        rects = [rect for rect in definition["metal"] if rect[0] == layer]
+        if not rects:
+            raise InputError(f"{net}: via {name} has no metal on {layer}")
+        plates.append(((x + min(r[1] for r in rects)) / dbu, (y + min(r[2] for r in rects)) / dbu,
+                       (x + max(r[3] for r in rects)) / dbu, (y + max(r[4] for r in rects)) / dbu))
+
+    # the edges beyond which the net's metal goes on, other than pins
+    open_edges = []
+    for layer, (x0, y0, x1, y1) in zip(layers, plates):
+        edges = []
+        for side in SIDES:
+            points = []
+            for fraction in (0.25, 0.5, 0.75):
+                along_x = x0 + fraction * (x1 - x0)
+                along_y = y0 + fraction * (y1 - y0)
+                points.append({"west": (x0 - PROBE_UM, along_y), "east": (x1 + PROBE_UM, along_y),
+                               "south": (along_x, y0 - PROBE_UM), "north": (along_x, y1 + PROBE_UM)}[side])
+            index = shapes.get(layer)
+            if index and any(kinds[index.rects[i][4]] != "pin"
+                             for px, py in points for i in index.containing(round(px * dbu), round(py * dbu))):
+                edges.append(side)
+        open_edges.append(edges)
+
+    # The array's current is the sum of the run's via records whose lower node
+    # lies on it. Current passing by on a plate is the largest record beside it
+    # less the array's own, which is exact for a plate with two leads.
+    x0, y0, x1, y1 = plates[0]
+    slack = PROBE_UM / 2
+    current = sum(record["current"] for record in by_cut.get(cut_layer, ())
+                  for layer, ex, ey in record["nodes"] if layer == layers[0]
+                  and x0 - slack <= ex / dbu <= x1 + slack and y0 - slack <= ey / dbu <= y1 + slack)
+    if current == 0:
+        raise InputError(f"{net}: no {cut_layer} record lies on via {name} at ({x / dbu:.2f}, {y / dbu:.2f})")
+    passing = []
+    for layer, (x0, y0, x1, y1) in zip(layers, plates):
+        near = [item["section"] for item in judged.get(layer, ()) if any(
+            x0 - PROBE_UM <= ex / dbu <= x1 + PROBE_UM and y0 - PROBE_UM <= ey / dbu <= y1 + PROBE_UM
+            for ex, ey in item["ends"])]
+        passing.append(max(max(near, default=0.0) - current, 0.0))
+
+    worst, used = None, None
+    for label, values in kit.items():
+        missing = [layer for layer in (*layers, cut_layer) if layer not in values]
+        if missing:
+            raise InputError(f"kit {label}: no resistance for {', '.join(missing)}")
+        shares = cut_shares(cuts, plates, open_edges, [values[layer] for layer in layers], values[cut_layer])
+        if shares is None:
+            raise InputError(f"{net}: via {name} at ({x / dbu:.2f}, {y / dbu:.2f}) has metal going on "
+                             f"from neither plate")
+        amperes = current * shares["array"] + passing[0] * shares[0] + passing[1] * shares[1]
+        if worst is None or amperes > worst:
+            worst, used = amperes, label
+    limit = limits[cut_layer]
+    worst_ma = SCALE * worst * 1e3
+    return {"name": name.split(":", 1)[-1], "x": x / dbu, "y": y / dbu, "cut": cut_layer, "cuts": len(cuts),
+            "mean": SCALE * current * 1e3 / len(cuts), "worst": worst_ma, "set": used,
+            "edges": open_edges, "passing": [SCALE * value * 1e3 for value in passing],
+            "ratio": worst_ma / (BAR * limit), "blacks": worst_ma / (factor * limit), "limit": limit}
 
 
 # the entry's width along the pad's edge, which the pin's long side follows
@@ -553,6 +762,21 @@ def report(results, factor, worst_count):
             print(f"  {entry['pad']:16} {net:4} {entry['layer']:10} {entry['width']:8.1f} "
                   f"{entry['current']:8.1f} {wire_text} {via_text}")
     print()
+    print("entry arrays cut by cut (share of the bar, share of the Black's-law limit)")
+    print(f"  {'pad':16} {'array':34} {'at':>18} {'cuts':>5} {'mean mA/cut':>11} {'worst mA/cut':>12} "
+          f"{'bar':>5} {'Black':>6}  {'worst with':14} leads (bottom / top)")
+    for net, (_, entries, _, _, _, _) in results.items():
+        for entry in entries:
+            if not entry["arrays"]:
+                print(f"  {entry['pad']:16} none, the entry joins the ring on its own layer, {entry['layer']}")
+            for array in entry["arrays"]:
+                at = f"({array['x']:.2f}, {array['y']:.2f})"
+                leads = " / ".join(",".join(side[0].upper() for side in edges) or "-" for edges in array["edges"])
+                print(f"  {entry['pad']:16} {array['name']:34} {at:>18} {array['cuts']:5d} {array['mean']:11.3f} "
+                      f"{array['worst']:12.3f} {array['ratio']:5.0%} {array['blacks']:6.0%}  {array['set']:14} {leads}")
+    print("  Each array is two plates and its cuts, solved for the worst single pair of leads and the largest")
+    print("  current passing on each plate, at the kit's technology LEF and typical ITF resistances.")
+    print()
     print("worst items by layer (share of the bar, share of the Black's-law limit)")
     for net, (items, _, pin_only, wires, vias, _) in results.items():
         by_layer = defaultdict(list)
@@ -591,7 +815,7 @@ def pad_sums(results):
     return lines, failures
 
 
-def judge_net(net, path, geometry, run, limits, routing, cut_between, factor, pad_patterns):
+def judge_net(net, path, geometry, run, limits, routing, cut_between, factor, pad_patterns, kit):
     if net not in geometry.get("nets", {}):
         raise InputError(f"geometry {path} has no net {net}")
     try:
@@ -605,7 +829,7 @@ def judge_net(net, path, geometry, run, limits, routing, cut_between, factor, pa
             raise InputError(f"no supply pad pattern for {net}")
         solver = read_solver_inputs(run, net)
         result = analyse_net(net, records, net_geometry, limits, routing, cut_between, factor, pattern or "\0",
-                             solver)
+                             solver, kit)
     except (KeyError, TypeError, ValueError, IndexError) as error:
         raise InputError(f"geometry {path}, net {net}: {type(error).__name__} {error}")
     if pattern and not result[1]:
@@ -623,6 +847,8 @@ def main():
     parser.add_argument("--geometry", help="grid geometry written earlier, instead of --odb")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                       "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--kit", default=os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2") if os.environ.get("PDK_ROOT")
+                        else None, help="the kit's folder, for the sheet and cut resistances")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--pads", nargs="+", default=["VDD=u_pad_vdd_*", "VSS=u_pad_vss_*"],
                         help="NET=PATTERN of the supply pads; NET= for a net fed without pads")
@@ -637,6 +863,9 @@ def main():
     factor = blacks_law_factor()
     try:
         layers = read_lef_layers(arguments.lef)
+        if not arguments.kit:
+            raise InputError("PDK_ROOT is not set and no --kit is given")
+        kit = read_kit_resistances(arguments.kit)
         routing, cut_between = routing_order(layers)
         limits = {layer["name"]: layer["limit"] for layer in layers if layer["limit"] is not None}
         if not all("=" in entry for entry in arguments.pads):
@@ -655,7 +884,7 @@ def main():
         results = {}
         for net in arguments.nets:
             results[net] = judge_net(net, path, geometry, arguments.run, limits, routing, cut_between,
-                                     factor, pad_patterns)
+                                     factor, pad_patterns, kit)
     except InputError as error:
         print(f"FAIL supply EM: cannot judge: {error}")
         return 2
@@ -676,6 +905,17 @@ def main():
         print(f"  {line}")
     if sum_failures:
         print(f"FAIL supply EM: pad currents do not add up to the rail total: {'; '.join(sum_failures)}")
+        return 1
+    arrays = [(entry["pad"], array) for _, entries, *_ in results.values() for entry in entries
+              for array in entry["arrays"]]
+    crowded = [f"{pad} {array['name']} at {array['worst']:.3f} mA/cut" for pad, array in arrays if array["ratio"] > 1]
+    if arrays:
+        pad, array = max(arrays, key=lambda pair: pair[1]["ratio"])
+        print(f"entry arrays: worst cut {array['worst']:.3f} mA, {array['ratio']:.0%} of the bar and "
+              f"{array['blacks']:.0%} of the Black's-law limit ({pad}, {array['name']}); "
+              f"{sum(1 for _, a in arrays if a['blacks'] > 1)} arrays over the Black's-law limit")
+    if crowded:
+        print(f"FAIL supply EM: entry array cuts over half the LEF limit: {'; '.join(crowded)}")
         return 1
     if over:
         print(f"FAIL supply EM: {len(over)} items over half the LEF limit; {summary}")

@@ -4,7 +4,8 @@ import argparse
 import json
 import os
 
-VARIANTS = ("clean", "over_limit", "unknown_layer", "bad_line", "missing_file", "stray_cut", "pad_sum")
+VARIANTS = ("clean", "over_limit", "unknown_layer", "bad_line", "missing_file", "stray_cut", "pad_sum",
+            "crowded_entry")
 
 HEADER = ("Node0 Layer,Node0 X location,Node0 Y location,"
           "Node1 Layer,Node1 X location,Node1 Y location,Current\n")
@@ -73,12 +74,19 @@ def net_case(net, pad_layer, pin_span, pad_current, variant):
         wire(pad_layer, 40, 9, 40, 49, pad_current)
     else:
         # entry on TopMetal1 into the ring by a TopVia2 array outside the pad
-        definitions["block:entry"] = via_definition("TopMetal1", "TopMetal2", 39.0, 8.0, "TopVia2", 0.9, 1.96, 0.5)
         vias.append(["block:entry", um(40), um(49)])
         wire(pad_layer, 40, 9, 40, 49, pad_current)
-        for x in range(5, 80, 10):
-            wire(pad_layer, 40, 49, x, 49, pad_current / 16)
-            via("TopMetal1", "TopMetal2", x, 49, pad_current / 8)
+        if variant == "crowded_entry":
+            # 28 cuts, within the bar on average but not at the cuts nearest the leads
+            definitions["block:entry"] = via_definition("TopMetal1", "TopMetal2", 4.0, 7.0, "TopVia2", 0.9, 1.96, 0.5)
+            for x in (35, 45):
+                wire(pad_layer, 40, 49, x, 49, pad_current / 2)
+                via("TopMetal1", "TopMetal2", x, 49, pad_current / 2)
+        else:
+            definitions["block:entry"] = via_definition("TopMetal1", "TopMetal2", 39.0, 8.0, "TopVia2", 0.9, 1.96, 0.5)
+            for x in range(5, 80, 10):
+                wire(pad_layer, 40, 49, x, 49, pad_current / 16)
+                via("TopMetal1", "TopMetal2", x, 49, pad_current / 8)
     wire(ring_layer, 40, 49, 105, 49, pad_current / 2)
     wire(ring_layer, -100, 49, 40, 49, pad_current / 2)
 
