@@ -644,10 +644,84 @@ def analyse_net(net, records, geometry, limits, routing, cut_between, factor, pa
             "wire": max(wires_in_entry, key=lambda item: item["ratio"], default=None),
             "cuts": sum(item["cuts"] for item in via_items),
             "via": max(via_items, key=lambda item: item["ratio"], default=None),
+            "shapes": [shape_rects[shape] for shape in entry_shapes],
+            "array_numbers": sorted(entry_vias),
             "arrays": [array_figures(net, number, geometry, by_cut, judged_by_layer, shapes, kinds, kit, factor,
                                      limits) for number in sorted(entry_vias)],
         })
+    ring_paths(entries, geometry, shape_rects, kinds, routing, kit)
     return items, entries, pin_only, len(wires), len(via_records)
+
+
+# The ring's resistance from each pad's entry to the nearest strap landing
+# each way round, on the top layer's closed ring. It is attached to every
+# entry, and left out where the net has no closed ring.
+def ring_paths(entries, geometry, shape_rects, kinds, routing, kit):
+    dbu = geometry["dbu"]
+    layers = {layer for layer, *_ in geometry["wires"]}
+    layer = max(layers, key=routing.index) if layers else None
+    sheet = kit["technology LEF"].get(layer)
+    wires = sorted((wire for wire in geometry["wires"] if wire[0] == layer),
+                   key=lambda wire: -max(wire[3] - wire[1], wire[4] - wire[2]))
+    across = [wire for wire in wires[:4] if wire[3] - wire[1] > wire[4] - wire[2]]
+    upright = [wire for wire in wires[:4] if wire[3] - wire[1] <= wire[4] - wire[2]]
+    if sheet is None or len(across) != 2 or len(upright) != 2:
+        return
+    south, north = sorted(across, key=lambda wire: wire[2])
+    west, east = sorted(upright, key=lambda wire: wire[1])
+    width = min(min(wire[3] - wire[1], wire[4] - wire[2]) for wire in wires[:4])
+    left, right = (west[1] + west[3]) / 2, (east[1] + east[3]) / 2
+    bottom, top = (south[2] + south[4]) / 2, (north[2] + north[4]) / 2
+    if (min(south[1], north[1]) > left + width or max(south[3], north[3]) < right - width
+            or min(west[2], east[2]) > bottom + width or max(west[4], east[4]) < top - width):
+        return
+    span_x, span_y = right - left, top - bottom
+    perimeter = 2 * (span_x + span_y)
+
+    def position(x, y):
+        gaps = {"south": abs(y - bottom), "east": abs(x - right), "north": abs(y - top), "west": abs(x - left)}
+        side = min(gaps, key=gaps.get)
+        x, y = min(max(x, left), right), min(max(y, bottom), top)
+        return side, {"south": x - left, "east": span_x + y - bottom, "north": span_x + span_y + right - x,
+                      "west": 2 * span_x + span_y + top - y}[side], gaps[side]
+
+    # a via under a pad's own entry shape joins the pad to the ring, not the ring to a strap
+    entry_arrays = set()
+    for entry in entries:
+        for number in entry["array_numbers"]:
+            name, x, y = geometry["vias"][number]
+            definition = geometry["via_definitions"][name]
+            for metal, x0, y0, x1, y1 in definition["metal"]:
+                if metal == definition["bottom"] and any(
+                        rect[0] == metal and x + x0 < rect[3] and rect[1] < x + x1 and y + y0 < rect[4] and rect[2] < y + y1
+                        for rect in entry["shapes"]):
+                    entry_arrays.add(number)
+    landings = []
+    counts = {side: 0 for side in ("north", "south", "east", "west")}
+    for number, (name, x, y) in enumerate(geometry["vias"]):
+        definition = geometry["via_definitions"][name]
+        if definition["top"] != layer or number in entry_arrays:
+            continue
+        side, place, gap = position(x, y)
+        if gap <= width / 2:
+            landings.append(place)
+            counts[side] += 1
+    if not landings:
+        return
+    for entry in entries:
+        rects = [rect for rect in entry["shapes"] if any(
+            rect[1] <= wire[3] and wire[1] <= rect[3] and rect[2] <= wire[4] and wire[2] <= rect[4]
+            for wire in wires[:4])] or entry["shapes"]
+        x = sum((rect[1] + rect[3]) / 2 for rect in rects) / len(rects)
+        y = sum((rect[2] + rect[4]) / 2 for rect in rects) / len(rects)
+        side, place, _ = position(x, y)
+        ahead = min((landing - place) % perimeter for landing in landings)
+        behind = min((place - landing) % perimeter for landing in landings)
+        ohms = [sheet * length / width for length in (ahead, behind)]
+        both = ohms[0] * ohms[1] / (ohms[0] + ohms[1]) if min(ohms) > 0 else 0.0
+        entry["ring"] = {"layer": layer, "width": width / dbu, "sheet": sheet, "side": side,
+                         "lengths": (ahead / dbu, behind / dbu), "ohms": ohms, "parallel": both,
+                         "landings": counts}
 
 
 # one entry array cut by cut, at the worst of the kit's two resistance sets
@@ -776,6 +850,31 @@ def report(results, factor, worst_count):
                       f"{array['worst']:12.3f} {array['ratio']:5.0%} {array['blacks']:6.0%}  {array['set']:14} {leads}")
     print("  Each array is two plates and its cuts, solved for the worst single pair of leads and the largest")
     print("  current passing on each plate, at the kit's technology LEF and typical ITF resistances.")
+    print()
+    print("ring path from each entry to the nearest strap landing, each way round")
+    for net, (_, entries, _, _, _, _) in results.items():
+        rings = [entry["ring"] for entry in entries if "ring" in entry]
+        if len(rings) != len(entries):
+            print(f"  {net}: not derived, the net has no closed ring with strap landings on its top layer")
+            continue
+        ring = rings[0]
+        counts = ", ".join(f"{side} {count}" for side, count in ring["landings"].items())
+        print(f"  {net}: {ring['layer']} ring {ring['width']:.1f} um wide at {ring['sheet']} ohm/sq; "
+              f"landings on the ring: {counts}")
+        for entry in entries:
+            ring = entry["ring"]
+            print(f"    {entry['pad']:16} {ring['side']:6} {ring['lengths'][0]:7.0f} and {ring['lengths'][1]:7.0f} um, "
+                  f"{ring['ohms'][0]:6.3f} and {ring['ohms'][1]:6.3f} ohm, {ring['parallel']:6.3f} ohm in parallel, "
+                  f"{entry['current']:6.1f} mA")
+        sides = {"east", "west"}
+        if ring["landings"]["east"] == ring["landings"]["west"] == 0:
+            outer = [entry["ring"]["parallel"] for entry in entries if entry["ring"]["side"] in sides]
+            inner = [entry["ring"]["parallel"] for entry in entries if entry["ring"]["side"] not in sides]
+            if outer and inner:
+                print(f"    The straps land on the ring only along its north and south sides, so an east or west "
+                      f"pad reaches the core")
+                print(f"    through {min(outer):.3f} to {max(outer):.3f} ohm of ring, against at most "
+                      f"{max(inner):.3f} ohm for a north or south pad, and delivers less of the rail's current.")
     print()
     print("worst items by layer (share of the bar, share of the Black's-law limit)")
     for net, (items, _, pin_only, wires, vias, _) in results.items():
