@@ -265,8 +265,15 @@ that the change or the test has not been made yet.
        merged record over its cuts hides crowding at the pad entries.
      - moderate
      - The EM check reads the limits per cut, as the process specification
-       gives them (Power grid). Crowding in the entry arrays is open.
-     - supply EM report
+       gives them (Power grid). Each entry array is also solved cut by cut
+       (design plan, Grid checks). On run 18 the worst cut of the 20 entry
+       arrays carries 0.496 mA at 1.25 times peak current
+       (``u_pad_vss_n0``, middle array), 10 % of the bar and 27 % of the
+       Black's-law figure, against a mean of 0.372 mA over its 32 cuts.
+       The VDD entries of the east and west pads have no array, since
+       they join the ring on TopMetal2.
+     - supply EM report, entry arrays; ``make check-em-bad`` refuses a
+       28-cut entry that meets the bar on average
    * - R3-10
      - The corner, supply and activity coverage behind the power figure for
        IR and EM are not stated, and MBIST may draw more near the memories.

@@ -172,7 +172,33 @@ static drop                 2 % of 1.2 V per rail          0.446 % on VDD, 0.529
 supply EM, every wire and   under half of the LEF limit    worst 81 % of the bar (a Metal1 rail),
 via                                                        pad entries at most 24 %
                                                            (``u_pad_vss_n0``, ``u_pad_vss_s0``)
+supply EM, entry arrays     under half of the LEF limit    worst cut 0.496 mA, 10 % of the bar
+cut by cut                                                 (``u_pad_vss_n0``)
+pad currents                within 1 % of the rail's       VDD 125.03 mA, VSS 125.02 mA, against
+                            cells and macros               125.02 mA
 =========================== ============================== =========================================
+
+Run 18's pads deliver these currents at 1.25 times the peak workload:
+
+======= ========= ========= ========= ========= =========
+supply  east      north 0   north 1   south     west
+======= ========= ========= ========= ========= =========
+VDD     6.4 mA    33.3 mA   35.3 mA   42.8 mA   7.2 mA
+VSS     10.3 mA   33.5 mA   32.4 mA   33.5 mA   15.3 mA
+======= ========= ========= ========= ========= =========
+
+The east and west pads carry a sixth to a half of what a north or south pad
+carries. The TopMetal1 straps run north-south and land on the ring only
+along its north and south sides, and no other layer joins the east and west
+sides of the ring to the core. An east or west pad therefore reaches the
+first strap landing through the TopMetal2 ring alone, 0.33 Ω each for the
+east pads (about 600 µm of ring each way to the nearest landings), 0.18 Ω for
+``u_pad_vdd_w0`` and 0.055 Ω for ``u_pad_vss_w0``, which stands 71 µm from the
+south-west corner. A north or south pad has landings within 50 µm of its
+entry, at most 0.010 Ω. Every entry is drawn alike, for 520 mA (VDD) or
+600 mA (VSS) at the bar, so each is sized for the current that it carries,
+the east and west entries with the widest margin. Every pad must still be
+bonded, because the grid analysis draws the current through all ten.
 
 The design plan (Power grid, Electromigration) also gives a Black's-law
 estimate of 0.183 of the LEF limit, which rests on copper's parameters. The

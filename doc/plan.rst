@@ -976,7 +976,39 @@ An item is a miss when it exceeds half of the LEF limit. Its share of the
 Black's-law figure (0.183 of the LEF value) is reported beside it as an
 analysis, and items between the two are counted but do not fail. The ring
 entries at the supply pads are listed first, with each pad's current, the
-worst density in its entry and the worst via array there. A record that
+worst density in its entry and the worst via array there.
+
+A pad's current is the current that leaves the solver's source box on its
+bond pad. The solver holds every node inside the box at the supply, and no
+node of a rail fed only from such sources and loaded only by cells lies
+beyond the supply, so every record that crosses the box's edge carries
+current out of the pad on VDD and into it on VSS. The sum of those records
+is the pad's source current, and nothing flows back. The pads of a rail must
+add up, within 1 %, to the current that the same solve drew from the rail's
+cells and macros, their powers in the run's solver input over its 1.2 V,
+at the same 1.25 scale. Otherwise the check fails.
+
+Each via array under a pad's entry is also solved cut by cut, because the
+merged record averages its current over the cuts while the cuts nearest the
+leads carry more. The array is two plates, its metal on the lower and upper
+layer on a grid of half the cut pitch, joined by one resistor per cut. Each
+plate has a 10 µm lead beyond every edge where the net's metal goes on.
+Current enters evenly over the far end of one lead and leaves over a lead of
+the other plate. Any sharing of the array's current among its leads is a
+mix of these pairs, so the largest cut over all pairs bounds the array. The
+current passing by on each plate, the largest record beside it less the
+array's own, is added with its own worst pair, which is exact for a plate
+with two leads. The array's current is the sum of the run's via records
+whose lower node lies on it. Sheet and cut resistances are read from the
+kit's technology LEF and from its typical ITF, whose cuts are half as
+resistive and crowd more, and the larger result is reported. A grid of a
+quarter pitch moved the worst cut of a 4 by 8 array by under 1 %. A cut
+above the bar fails the check. Two parts of the model are estimates: the
+leads are fed evenly at their far ends, which the real strips and ring only
+approach, and on a plate with three leads (the VDD strap landings under an
+entry, one VSS array at a ring corner) the passing current is not exact.
+
+A record that
 cannot be matched to the database stops the check with a failure: a node off
 the net's shapes, a cut without a record, a record without a cut, an unknown
 layer or a malformed line.
