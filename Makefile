@@ -297,6 +297,7 @@ $(GRID_RUN)/report.json: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 # fault needs.
 GRID := $(BUILD)/grid
 GRID_FILES := report.json ir/VDD.current.csv ir/VSS.current.csv ir/VDD.voltage.csv ir/VSS.voltage.csv ir/VDD.log ir/VSS.log \
+  ir/VDD.tcl ir/VSS.tcl \
   power/power.log power/unannotated.txt
 
 $(GRID)/sources.sha256: $(GRID_RUN)/report.json

@@ -217,7 +217,7 @@ reason = "ADC FIFO words, read only after the write pointer has crossed into clk
 # times larger, as a grid drawn too thin for its load would carry.
 [[fault]]
 name = "supply_em_overload"
-needs = ["build/hrx_chip/grid/ir/VDD.current.csv", "build/hrx_chip/grid/ir/VSS.current.csv", "build/hrx_chip/grid/supply_geometry.json"]
+needs = ["build/hrx_chip/grid/ir/VDD.current.csv", "build/hrx_chip/grid/ir/VSS.current.csv", "build/hrx_chip/grid/ir/VDD.tcl", "build/hrx_chip/grid/ir/VSS.tcl", "build/hrx_chip/grid/supply_geometry.json"]
 build = "python3 tests/faults/scale_grid_current.py build/hrx_chip/grid 3.0"
 command = "make supply-em"
 says = "FAIL supply EM"
