@@ -322,7 +322,8 @@ first pair of each interval, and an interval uses only its own copy.
      - A write of 0x3 arms and triggers at once. Arming is taken while the
        datapath is held, and ignored during a capture. A trigger while the
        datapath is held is ignored and sets ``trig_ignored``, and the
-       snapshot stays armed.
+       snapshot stays armed. A ``trig`` edge in the hold is also stamped in
+       no record (see Snapshot).
    * - 0x0A
      - MEM_SELECT
      - RW
@@ -398,13 +399,15 @@ Memories
 ==== ============ ======= =========================================================================
 sel  memory       words   content
 ==== ============ ======= =========================================================================
-0-3  T0..T3       256     table of lane l: [31:16] cosine, [15:0] sine, two's complement
-4    T4           256     exists only at ``MODES`` = 10
+0-4  T0..T4       256     table of lane l: [31:16] cosine, [15:0] sine, two's complement. Only lanes
+                          0 to ``LANES`` - 1 have one: T0 to T2 at ``MODES`` = 6 (the chip), T0 to T3
+                          at 8, T0 to T4 at 10. A select of ``LANES`` or above (3 and 4 at 6, 4 at 8)
+                          names no memory, and every ``MEM_DATA`` access to it is refused
 5    SNAP_M       256     measurement samples, [31:16] sample 2i+1, [15:0] sample 2i, sign-extended
 6    SNAP_R       256     reference samples, as SNAP_M
 7    FITMEM       256     see below
 8    CAL          512     entry e is words 2e (bits 31:0) and 2e+1 (bits 63:32)
-9    all tables   256     write only: one write goes to every table
+9    all tables   256     write only: one write goes to every table that exists (three at ``MODES`` = 6)
 ==== ============ ======= =========================================================================
 
 A memory access is refused, with ``refused`` set, no write done and 0 read,
@@ -441,8 +444,22 @@ sample count of the first pair. The memories then stay unchanged until the host
 arms again. A trigger while the snapshot is not armed, or while it is being
 captured, is ignored and sets ``trig_ignored``. Arming during a capture is
 ignored. A capture stops, incomplete and without ``snap_done``, at a datapath
-restart. Every ``trig`` rising edge is also stamped into the summary record of
-its interval, armed or not. ``trig`` is synchronized into ``clk``, and the stamp
+restart. Every ``trig`` rising edge that reaches the sequencer while the
+datapath runs is also stamped into the summary record of its interval, armed or
+not. A ``trig`` edge that reaches the sequencer while the datapath is still
+held (``dp_in_reset`` = 1: ``dp_reset``, ``adc_reset`` or the memory self-test,
+including the cycles until the write that clears the last of them has taken
+effect) is ignored for the snapshot and sets ``trig_ignored``, armed or not,
+and is stamped in no record: it is not kept for interval 0 of the restart,
+whose summary shows no trigger unless another edge comes after the hold. The
+snapshot stays armed. The hold ends one ``clk`` cycle after the write that
+clears it lands, and ``trig`` takes two ``clk`` flops to reach the sequencer.
+Counting ``clk`` edges from the write's last rising edge of ``spi_sck`` (edge 1
+is the first after it), a ``trig`` edge that comes after ``clk`` edge 2 or
+earlier is stamped in no record, one after edge 4 or later is stamped in
+interval 0 (with pair 0 when it comes before that pair is taken), and one after
+edge 3 is stamped when the write lands at edge 4 and not when it lands at
+edge 5 (see SPI for the write latency). ``trig`` is synchronized into ``clk``, and the stamp
 is the index of the first pair that the datapath takes after the synchronized
 edge. The trigger path (two ``clk`` flops) is shorter than the pair path (two
 ``adc_clk`` periods of capture and the FIFO), so in a steady 32 MS/s stream a
@@ -458,7 +475,8 @@ case                                         outcome
 ============================================ ==============================================================================================================================
 SPI access to a memory in use                refused, ``refused`` set, write dropped, read gives 0
 write to a datapath setting                  takes effect at the next interval start; the interval under way keeps the values it started with, and its summary reports them
-trigger during a snapshot capture            ignored for the snapshot, ``trig_ignored`` set, still stamped in the record
+trigger during a snapshot capture            ignored for the snapshot, ``trig_ignored`` set, still stamped in the record (the datapath runs)
+trigger while the datapath is held           ignored for the snapshot, which stays armed, ``trig_ignored`` set, stamped in no record (see Snapshot)
 arming during a capture                      ignored
 datapath reset and ADC capture reset at once both act; the datapath restarts when both are released
 write to CONTROL during an SPI read burst    order free between the two; each access sees the register before or after, never a mix

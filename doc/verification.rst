@@ -445,12 +445,6 @@ Open items
 - The result port has no flow control at the pins, and records take 520 of at
   least 1,024 ``clk`` cycles, so neither record FIFO fills in operation and
   the drop flags can be reached only through the probe.
-- A ``trig`` edge that reaches the sequencer while the datapath is still held
-  (before ``clk`` edge 3 of the releasing write) sets ``trig_ignored`` but is
-  stamped in no record. The interface manual does not say so.
-- The memory table of the interface manual gives tables 0 to 3, while at
-  ``MODES`` = 6 there are three lanes and select 3 is refused, as the regmap
-  run checks.
 - Four mutants survive, as before these runs: a select of ``y1_resolve`` in
   the fit, the reset of a mixer's upper product, the port's ``in_record``
   on a flush and lane 2's restart read. Each acts only on values that are
