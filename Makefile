@@ -48,7 +48,7 @@ run = mkdir -p $(LOGS) $(REPORTS) && start=$$(date +%s) && \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
   [ $$status -eq 0 ] || { tail -n 30 $(LOGS)/$(1).log; exit $$status; }
 
-.PHONY: all synth floorplan pdn gpl scan place cts grt route eco mend electrical final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
+.PHONY: all synth floorplan pdn gpl scan place cts grt route eco mend electrical final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim clock-levels gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
 
 all: flow
 
@@ -327,6 +327,30 @@ clock-report:
 	@mkdir -p $(REPORTS)
 	@set -o pipefail; ODB=$(GRID_RUN)/layout/final.odb PARASITICS=$(GRID_RUN)/parasitics OUT=build/grid/clock \
 	  $(OPENROAD) scripts/clock_report.tcl | tee $(REPORTS)/clock.rpt
+
+# clk arrival by tree level at the tree stage, after detailed routing and on
+# the sign-off extraction, for the final layout's outliers and each state's own
+LEVELS := build/clock_levels
+LEVEL_SINKS ?= u_core.g_lane[2].u_lane.dump_q_of[8]$$_DFF_PN0_/CLK u_core.g_lane[2].u_lane.dump_phase_of[80]$$_DFF_PN0_/CLK \
+  u_core.g_lane[2].u_lane.dump_q_of[48]$$_DFF_PN0_/CLK u_core.g_lane[2].u_lane.dump_i_of[98]$$_DFF_PN0_/CLK \
+  u_core.g_lane[0].u_lane.base_high_i[0]$$_DFF_PN0_/CLK u_core.u_tracking.u_cal.g_w64.u_macro/A_CLK
+SHIFT_SINKS ?= u_core.u_spi.mosi_bit$$_DFF_PN0_/CLK u_core.u_spi.address[1]$$_DFFE_PN0P_/CLK
+LEVELS_RUN = THREADS=4 SINKS='$(LEVEL_SINKS)' $(OPENROAD) -threads 4 scripts/clock_levels.tcl
+
+clock-levels:
+	@mkdir -p $(LEVELS)
+	THREADS=4 ODB=$(BUILD)/5_2_route.odb SPEF=$(LEVELS)/5_2_route_slow.spef CAP_FACTOR=1.12 \
+	  $(OPENROAD) -threads 4 flow/scripts/extract_corner.tcl > $(LEVELS)/extract_route.log 2>&1
+	ODB=$(BUILD)/4_cts.odb PARASITICS=placement $(LEVELS_RUN) > $(LEVELS)/cts_slow.log 2>&1
+	ODB=$(BUILD)/5_1_grt.odb PARASITICS=placement $(LEVELS_RUN) > $(LEVELS)/grt_slow.log 2>&1
+	ODB=$(BUILD)/5_2_route.odb PARASITICS=$(LEVELS)/5_2_route_slow.spef $(LEVELS_RUN) > $(LEVELS)/route_slow.log 2>&1
+	ODB=$(BUILD)/6_final.odb PARASITICS=$(GRID_RUN)/parasitics/slow_1p08V_125C.spef $(LEVELS_RUN) > $(LEVELS)/final_slow.log 2>&1
+	ODB=$(BUILD)/6_final.odb PARASITICS=$(GRID_RUN)/parasitics/fast_1p32V_m40C.spef CORNER=fast $(LEVELS_RUN) \
+	  > $(LEVELS)/final_fast.log 2>&1
+	ODB=$(BUILD)/6_final.odb PARASITICS=$(GRID_RUN)/parasitics/slow_1p08V_125C.spef SDC=flow/sdc/shift.sdc \
+	  SINKS='$(SHIFT_SINKS)' $(OPENROAD) -threads 4 scripts/clock_levels.tcl > $(LEVELS)/final_shift_slow.log 2>&1
+	ODB=$(BUILD)/4_cts.odb PARASITICS=placement SDC=flow/sdc/shift.sdc \
+	  SINKS='$(SHIFT_SINKS)' $(OPENROAD) -threads 4 scripts/clock_levels.tcl > $(LEVELS)/cts_shift_slow.log 2>&1
 
 # lockup latches at every clock domain change of the final netlist's chains
 check-lockups: check-lockups-bad $(BUILD)/6_final.odb
