@@ -282,7 +282,7 @@ proc clock_input {cell output edge} {
     if {[catch {get_timing_edges -from $pin -to $output} arcs] || [llength $arcs] == 0} {
       continue
     }
-    set sense [get_property [lindex $arcs 0] sense]
+    set sense [lsort -unique [lmap arc $arcs {get_property $arc sense}]]
     if {$sense eq "positive_unate"} {
       set input_edge $edge
     } elseif {$sense eq "negative_unate"} {
