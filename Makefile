@@ -333,7 +333,9 @@ clock-report:
 LEVELS := build/clock_levels
 LEVEL_SINKS ?= u_core.g_lane[2].u_lane.dump_q_of[8]$$_DFF_PN0_/CLK u_core.g_lane[2].u_lane.dump_phase_of[80]$$_DFF_PN0_/CLK \
   u_core.g_lane[2].u_lane.dump_q_of[48]$$_DFF_PN0_/CLK u_core.g_lane[2].u_lane.dump_i_of[98]$$_DFF_PN0_/CLK \
-  u_core.g_lane[0].u_lane.base_high_i[0]$$_DFF_PN0_/CLK u_core.u_tracking.u_cal.g_w64.u_macro/A_CLK
+  u_core.g_lane[0].u_lane.base_high_i[0]$$_DFF_PN0_/CLK u_core.u_tracking.u_cal.g_w64.u_macro/A_CLK \
+  u_core.u_tracking.u_cal.rdata[34]$$_DFF_P_/CLK u_core.g_lane[2].u_lane.dump_q_of[152]$$_DFF_PN0_/CLK \
+  u_core.g_lane[2].u_lane.dump_phase_of[59]$$_DFF_PN0_/CLK
 SHIFT_SINKS ?= u_core.u_adc_capture.meas_fall_q[9]$$_DFF_P_/CLK u_core.u_adc_capture.entry_q[7][2]$$_DFFE_PP_/CLK \
   u_core.u_spi.mosi_bit$$_DFF_PN0_/CLK u_core.u_spi.address[1]$$_DFFE_PN0P_/CLK
 LEVELS_RUN = THREADS=4 SINKS='$(LEVEL_SINKS)' $(OPENROAD) -threads 4 scripts/clock_levels.tcl

@@ -28,6 +28,45 @@ proc passes {master} {
   return 0
 }
 
+# wire by layer: routed shapes, else global route guides
+proc wire_layers {net} {
+  global micron
+  set lengths {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set kind routed
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous ne ""} {
+          dict lappend lengths [[$decoder getLayer] getName] \
+            [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+        }
+        set previous $point
+      } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                              $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set previous ""
+      }
+    }
+  } elseif {[llength [$net getGuides]] > 0} {
+    set kind guides
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict lappend lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+    }
+  } else {
+    return none
+  }
+  set parts {}
+  dict for {layer values} $lengths {
+    lappend parts [format "%s:%.1f" $layer [expr {[tcl::mathop::+ {*}$values] / double($micron)}]]
+  }
+  return "$kind [join $parts ,]"
+}
+
 set pad [$block findInst [expr {[info exists ::env(CLOCK_PAD)] ? $::env(CLOCK_PAD) : "u_pad_clk"}]]
 if {$pad eq "NULL"} {
   fail "no clock pad"
@@ -68,8 +107,8 @@ while {[llength $nets] > 0} {
       }
     }
     lassign [$inst getLocation] x y
-    puts [format "cell %s %s %.2f %.2f %s %s %d" [$inst getName] $master [expr {double($x) / $micron}] \
-      [expr {double($y) / $micron}] [$net getName] [$output getName] $loads]
+    puts [format "cell %s %s %.2f %.2f %s %s %d %s" [$inst getName] $master [expr {double($x) / $micron}] \
+      [expr {double($y) / $micron}] [$net getName] [$output getName] $loads [wire_layers $output]]
     incr cells
   }
 }
