@@ -349,3 +349,78 @@ at slow.
        its table by 0.25 pF stays an open item with this figure.
      - sign-off electrical and port budgets at slow; spi run (high
        impedance while ``spi_csn`` is high)
+
+Review of the SPI output's board load
+-------------------------------------
+
+A fifth review read only the requirements and one change: ``spi_miso`` on
+``sg13g2_IOPadTriOut16mA`` with a board load of 9.7 pF in every mode, so
+that with the pad's own pin the load stays inside the tri-state pad's delay
+tables, which end at 10 pF. It measured the pads in the kit's I/O Liberty
+with OpenSTA at slow (input slew 0.1 ns) and at fast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - The limits that bind are the pad pin's own (2.215 pF, and the
+       library's 1.2 ns transition). At 9.7 pF the pin sees 9.951 pF and a
+       3.731 ns edge, as it would at 10 pF. The change removes only a
+       0.25 pF extrapolation, worth 0.05 ns (rise 4.365 ns at 9.7 pF,
+       4.416 ns at 10 pF, 4.458 ns at 10.25 pF). The requirements give no
+       load for the SPI output.
+     - serious
+     - The 9.7 pF is the specification's limit for the SPI output, and
+       the board must hold it (interface manual, SPI). The pad's own limits
+       stay a listed exception held to the tables' range, as for R4-1.
+     - sign-off electrical, where ``spi_miso``'s pad meets the tables'
+       range
+   * - R5-2
+     - The budget's side and edge are not stated in the change. Read like
+       the result port's 12 ns, "18 ns each way" would be the host's
+       share, and in a half-period SPI mode 2 ns would be left for the
+       board.
+     - none for the design
+     - The interface manual (SPI) already gives mode 0 with ``spi_miso``
+       launched on the rising edge a full period before the host samples
+       it, and 18 ns as the chip's share, so 22 ns are left for the board
+       and the host at a 40 ns period.
+     - func port budget at slow
+   * - R5-3
+     - A shared bus can carry more than 9.7 pF, and the pad has no pull,
+       so an idle bus floats. At 15 pF the pad rises in 5.26 ns with a
+       5.51 ns edge, about 0.17 ns a picofarad above 9.7 pF.
+     - minor
+     - The interface manual gives the load as a maximum, the derating and
+       a board pull-up on ``spi_miso``.
+     - none, a board rule
+   * - R5-4
+     - The enable and disable times are not budgeted. The pad enables in
+       4.37 ns at 9.7 pF and releases in 2.04 to 3.07 ns, whatever the
+       load, and a host sharing the bus needs both.
+     - minor
+     - The pad's figures are given in the interface manual. The path from
+       ``spi_csn`` through the slave to the pad's enable has no budget of
+       its own, an open item.
+     - not covered
+   * - R5-5
+     - Hold is judged with 9.7 pF at every corner, which is optimistic. At
+       fast the pad's least delay is 1.56 ns at 9.7 pF and 0.90 ns at 1 pF.
+     - minor
+     - With the host sampling a full period after the launch, the host's
+       hold is met by the chip's clock-to-output delay from the same edge.
+       A fast-corner hold check at a light load is not run, an open item.
+     - not covered
+   * - R5-6
+     - The 10 ns budget for ``spi_miso`` in shift has no source in the
+       requirements, which put scan on the ADC and result pads.
+     - minor
+     - ``spi_miso`` carries no chain. Its shift budget keeps the path
+       timed while the slave runs on ``clk``, and is not a tester rule.
+     - shift port budget

@@ -181,6 +181,13 @@ timing at the pins                    value
 after a write word's last rising edge no rising edge of ``spi_sck`` for 40 ns, also with ``spi_csn`` high
 ===================================== ===============================================================
 
+The 18 ns hold up to the 9.7 pF load. A heavier bus slows ``spi_miso`` by
+about 0.17 ns a picofarad at slow (5.26 ns for the pad alone at 15 pF). The
+pad has no pull, so the board must pull ``spi_miso`` up to keep an idle bus
+from floating. The pad itself drives in 4.37 ns after its enable at 9.7 pF
+and releases the bus 2.04 to 3.07 ns after it, at any load. The path from
+``spi_csn`` to the pad's enable has no budget of its own.
+
 The last bit of a write word is held only in the flop that takes
 ``spi_mosi``, until the next rising edge of ``spi_sck``. The request crosses
 into ``clk`` through a two-flop synchronizer, the register file takes the word
