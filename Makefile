@@ -4,6 +4,7 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 CONFIG := signoff/$(DESIGN).toml
 GRID_RUN := build/grid/signoff
+GRID := $(BUILD)/grid
 THREADS ?= 14
 
 export THREADS
@@ -295,7 +296,6 @@ $(GRID_RUN)/report.json: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 # build folder, with the run's checksums beside them. Sign-off's copy of the
 # project leaves out a run folder's large files, which the EM check's planted
 # fault needs.
-GRID := $(BUILD)/grid
 GRID_FILES := report.json ir/VDD.current.csv ir/VSS.current.csv ir/VDD.voltage.csv ir/VSS.voltage.csv ir/VDD.log ir/VSS.log \
   ir/VDD.tcl ir/VSS.tcl \
   power/power.log power/unannotated.txt
