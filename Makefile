@@ -260,6 +260,8 @@ picture-final: $(BUILD)/6_final.odb
 OWN_CHECKS := check-em-bad grid-geometry supply-em ir-report clock-report gl-sim check-lockups signal-layers probes
 SIGNOFF_CORES ?= 12
 
+# make -n runs this recipe too, sign-off's whole run included, since it calls
+# $(MAKE) for the own checks.
 signoff: $(BUILD)/6_final.gds $(GRID)/sources.sha256
 	@mkdir -p $(LOGS); failed=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record > $(LOGS)/signoff.log 2>&1 & whole=$$!; \
