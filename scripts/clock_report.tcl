@@ -225,11 +225,11 @@ foreach entry $modes {
     }
 
     set late_max [tcl::mathfunc::max {*}$registers]
-    set late_min [tcl::mathfunc::min {*}$registers]
-    set early_max [tcl::mathfunc::max {*}$early_registers]
     set early_min [tcl::mathfunc::min {*}$early_registers]
     set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-    set skew [expr {max($late_max - $late_min, $early_max - $early_min)}]
+    # the plan's skew: latest late arrival less earliest early arrival, so
+    # that the derates count in it
+    set skew [expr {$late_max - $early_min}]
     if {$late_max > $insertion_limit} {
       lappend failures [format "%s %s: insertion %.3f ns over %.1f ns" $mode $corner $late_max $insertion_limit]
     }
