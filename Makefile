@@ -49,7 +49,7 @@ run = mkdir -p $(LOGS) $(REPORTS) && start=$$(date +%s) && \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
   [ $$status -eq 0 ] || { tail -n 30 $(LOGS)/$(1).log; exit $$status; }
 
-.PHONY: all synth floorplan pdn gpl scan place cts grt route eco mend electrical final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim clock-levels gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
+.PHONY: mutant-proofs mutant-proofs-bad all synth floorplan pdn gpl scan place cts grt route eco mend electrical final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim clock-levels gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
 
 all: flow
 
@@ -430,6 +430,32 @@ gl-sim: $(BUILD)/6_final.odb
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/bench
+
+# Each surviving mutant of the sign-off's mutant check against the RTL, in the
+# scope the verification plan gives. An undecided or timed-out proof fails.
+MUTANT_PROOFS := fit_y1_resolve mixer_high_reset port_flush_in_record lane2_read_restart
+MUTANT_SECONDS ?= 300
+
+mutant-proofs:
+	@mkdir -p build/formal
+	@printf '%s\n' $(MUTANT_PROOFS) | xargs -P $(THREADS) -I{} sh -c \
+	  'python3 formal/mutants/prove.py {} --seconds $(MUTANT_SECONDS) > build/formal/{}.log 2>&1'; \
+	failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  tail -n 1 build/formal/$$proof.log; \
+	  tail -n 1 build/formal/$$proof.log | grep -q "^PROVED" || failed=1; \
+	done; \
+	exit $$failed
+
+# the proof must refuse a mutant that changes res_d
+mutant-proofs-bad:
+	@mkdir -p build/formal
+	@if python3 formal/mutants/prove.py bad_port_flush_byte > build/formal/bad_port_flush_byte.log 2>&1; then \
+	  echo "the proof passed a mutant that changes res_d"; exit 1; \
+	fi
+	@tail -n 1 build/formal/bad_port_flush_byte.log
+	@grep -q "^NOT PROVED bad_port_flush_byte: counterexample" build/formal/bad_port_flush_byte.log
+	@echo "the proof refused the mutant that changes res_d, as it must"
 
 # the model's own test, and the committed cases must be what the generator writes
 model:
