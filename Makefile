@@ -447,15 +447,18 @@ mutant-proofs:
 	done; \
 	exit $$failed
 
-# the proof must refuse a mutant that changes res_d
+# the proofs must refuse a mutant that changes res_d and a fit that reads y1
+# unresolved after SUMS
 mutant-proofs-bad:
 	@mkdir -p build/formal
-	@if python3 formal/mutants/prove.py bad_port_flush_byte > build/formal/bad_port_flush_byte.log 2>&1; then \
-	  echo "the proof passed a mutant that changes res_d"; exit 1; \
-	fi
-	@tail -n 1 build/formal/bad_port_flush_byte.log
-	@grep -q "^NOT PROVED bad_port_flush_byte: counterexample" build/formal/bad_port_flush_byte.log
-	@echo "the proof refused the mutant that changes res_d, as it must"
+	@for proof in bad_port_flush_byte bad_fit_resolve; do \
+	  if python3 formal/mutants/prove.py $$proof > build/formal/$$proof.log 2>&1; then \
+	    echo "the proof passed $$proof"; exit 1; \
+	  fi; \
+	  tail -n 1 build/formal/$$proof.log; \
+	  tail -n 1 build/formal/$$proof.log | grep -q "^NOT PROVED $$proof: \(counterexample\|the induction step fails\)" || exit 1; \
+	done
+	@echo "the proofs refused both bad inputs, as they must"
 
 # the model's own test, and the committed cases must be what the generator writes
 model:

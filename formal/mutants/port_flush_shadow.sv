@@ -5,7 +5,6 @@
 module port_flush_shadow #(
   parameter int MODES = 6
 ) (
-  input  logic                clk,
   input  logic                rst_n,
   input  logic                dp_hold,
   input  logic                flush_request,
@@ -23,6 +22,10 @@ module port_flush_shadow #(
   input  hrx_pkg::mbist_bus_t mbist,
   output logic                bad
 );
+
+  logic clk;
+
+  formal_clock u_clock (.clk(clk));
 
   logic        sum_valid;
   logic [31:0] sum_data;

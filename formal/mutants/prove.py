@@ -139,11 +139,8 @@ def lane_shadow(lane, dumps):
 # engine: k-induction to a depth, or property-directed reachability.
 MUTANTS = {
     "fit_y1_resolve": {
-        "survivor": 9, "modules": ["hrx_fit"],
-        "edits": [("rtl/hrx_fit.sv",
-                   "y1_resolve <= fire && (state == PREPARE_SUM || state == SUMS);",
-                   "y1_resolve <= fire && (state == PREPARE_SUM || 1'b1);")],
-        "wrapper": "formal/mutants/fit_shadow.sv", "top": "fit_shadow", "engine": "pdr"},
+        "survivor": 9, "modules": [], "resolve": "fire && (state == PREPARE_SUM || 1'b1)",
+        "wrapper": "formal/mutants/fit_shadow.sv", "top": "fit_shadow", "engine": "induction", "depth": 28},
     "mixer_high_reset": {
         "survivor": 10, "modules": ["hrx_lane", "hrx_mixer"],
         "edits": [LANE_PORTS, LANE_TABLE,
@@ -167,7 +164,11 @@ MUTANTS = {
                    "read_restart <= write_slot[burst_slot] && inc_now_q;",
                    "read_restart <= write_slot[burst_slot] && 1'b0;")],
         "shadow": lane_shadow(2, "exact"), "engine": "pdr"},
-    # bad input: the flush's idle byte is 0x01, which res_d shows
+    # bad inputs: y1 read unresolved after SUMS, and the flush's idle byte
+    # 0x01, which res_d shows
+    "bad_fit_resolve": {
+        "survivor": None, "modules": [], "resolve": "fire && (state == PREPARE_SUM)",
+        "wrapper": "formal/mutants/fit_shadow.sv", "top": "fit_shadow", "engine": "induction", "depth": 28},
     "bad_port_flush_byte": {
         "survivor": None, "modules": ["hrx_result_port"],
         "edits": [("rtl/hrx_result_port.sv",
@@ -223,19 +224,29 @@ def main():
         files.append(str(core_shadow(spec["shadow"], folder)))
         top = "hrx_core_shadow"
     else:
-        files.append(str(ROOT / spec["wrapper"]))
+        wrapper = ROOT / spec["wrapper"]
+        if "resolve" in spec:
+            # the fit's mutated y1_resolve, in the wrapper's terms
+            text = wrapper.read_text()
+            resolve = re.sub(r"\b(fire|state|PREPARE_SUM|SUMS)\b", r"u_fit.\1", spec["resolve"])
+            if text.count("resolve <= u_fit.fire;") != 1:
+                sys.exit(f"NOT PROVED {args.name}: no single resolve line in {spec['wrapper']}")
+            wrapper = folder / wrapper.name
+            wrapper.write_text(text.replace("resolve <= u_fit.fire;", f"resolve <= {resolve};"))
+        files.append(str(wrapper))
         top = spec["top"]
 
     # Assertions of the RTL are left out, the wrapper's are proved. Every clock
     # and reset is a signal (multiclock), and every register starts at zero.
     if spec["engine"] == "induction":
         engine = "smtbmc yices"
-        options = f"mode prove\ndepth {DEPTH}\nmulticlock on\n"
+        options = f"mode prove\ndepth {spec.get('depth', DEPTH)}\nmulticlock on\n"
     else:
         engine = "abc pdr"
         options = "mode prove\nmulticlock on\n"
     job = (f"[options]\n{options}timeout {args.seconds}\n\n[engines]\n{engine}\n\n[script]\n"
            f"read_verilog -sv -lib {HERE / 'macros.v'}\n"
+           f"read_verilog -formal {HERE / 'clock.v'}\n"
            f"read_slang --top {top} -G MODES=6 -j 1 --single-unit --compat vcs --timescale 1ns/1ps "
            f"--ignore-timing --unroll-limit 100000 {HERE / 'cells.v'} {' '.join(files)}\n"
            f"hierarchy -top {top}\n"
@@ -254,8 +265,10 @@ def main():
     if re.search(r"DONE \(PASS, rc=0\)", log):
         print(f"PROVED {args.name}")
         return 0
-    if re.search(r"DONE \(FAIL", log):
+    if re.search(r"returned FAIL for basecase|DONE \(FAIL", log):
         print(f"NOT PROVED {args.name}: counterexample, {folder.relative_to(ROOT)}/proof/engine_0")
+    elif re.search(r"returned FAIL for induction", log):
+        print(f"NOT PROVED {args.name}: the induction step fails, {folder.relative_to(ROOT)}/proof/engine_0")
     elif re.search(r"DONE \(TIMEOUT", log):
         print(f"NOT PROVED {args.name}: undecided within {args.seconds} s")
     else:
