@@ -1,6 +1,4 @@
-// Port lists of the kit's memory macros, read as black boxes by the mutant
-// proofs: their outputs are free inputs shared by both designs, their inputs
-// are compared as outputs.
+// port lists of the kit's memory macros, black boxes whose outputs are free
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
     A_CLK,
     A_MEN,
