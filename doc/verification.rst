@@ -427,6 +427,115 @@ the hold
 UPDATE_K reset to 95                 regmap: UPDATE_K wrong at reset and after ``rst_n``
 ==================================== ==============================================================================
 
+Surviving mutants
+-----------------
+
+Sign-off's mutant check on commit 04ddd7a leaves four mutants undecided by
+its own prover and uncaught by the bench, and so does its run on commit
+92ff49a, which has the proofs below. Each mutant was followed through the RTL
+to the pins, and none was found to change a pin in any cycle, so no test at
+the pins was written for it. ``make
+mutant-proofs`` (``formal/mutants/prove.py``, run by SymbiYosys) proves them
+instead. A run-time copy of the mutated module is placed beside the RTL
+module, fed the same inputs, and an assertion requires the two to agree
+wherever the rest of the design reads them. Every clock and reset is a signal
+of the prover, every register starts at zero, as in sign-off's own prover, and
+the RTL's own assertions are left out. A scope with one clock takes ``clk``
+from a source that changes at every step, so a reset or an input can still
+change in either phase of every cycle. The last line of each log in
+``build/formal`` is PROVED or NOT PROVED, an undecided or timed-out proof is
+NOT PROVED, and the target fails unless all four are proved. It takes about
+six minutes on three threads, most of it in the two PDR runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 34 18
+
+   * - survivor
+     - why no pin shows it
+     - proof and scope
+     - result
+   * - 9, ``hrx_fit.sv`` line 305, ``state == SUMS`` stuck at 1, so
+       ``y1_resolve`` follows every step of the fit
+     - The extra resolve turns the resolved y1 sum round its two chunks and
+       back in the two cycles after a step that reads no y1, and the next
+       step that reads it waits for the t unit.
+     - ``fit_y1_resolve``: ``hrx_fit`` with all inputs free and a second y1
+       unit taking the mutated resolve (``fit_shadow.sv``). Busy is compared
+       in the four states that wait for it, the value at a t load that
+       selects it, at the copy into ``s2_q`` and at the unwrap step that
+       subtracts ``product_shift``, which are the only reads of the unit.
+       k-induction to depth 28 (14 cycles), with invariants on the y1 unit
+       by state.
+     - PROVED
+   * - 10, ``hrx_mixer.sv`` line 47, lane 0's in-phase ``high`` never reset
+     - ``high`` is cleared by the first ``clk`` edge in reset, because the
+       mixer's sample register is reset. Only a reset with no edge, possible
+       with ``test_mode`` bypassing the reset synchronizer, leaves it stale,
+       and then only the dump registers can take it, under ``scan_en``. The
+       sums need ``valid_pipe``, which starts again at zero, and the tracking
+       reads a dump only after ``dump_ready``, when every dump has been
+       written again.
+     - ``mixer_high_reset``: ``hrx_core`` with a mutated lane 0 beside
+       ``g_lane[0]``, its table pins tied to the real table. Lane outputs and
+       table requests are compared in every cycle, the dumps where the
+       tracking reads them (the cordic's ``fetch_at`` and ``post_at[5]``).
+       PDR, 300 s.
+     - NOT PROVED, undecided
+   * - 18, ``hrx_result_port.sv`` line 109, a flush sets ``in_record``
+     - The mutant keeps ``in_record`` from a slot with the flush to the next
+       slot without it. The records readers restart a cycle after the port's
+       flush and need three more to offer a word, so no word can be taken at
+       that slot.
+     - ``port_flush_in_record``: ``hrx_records`` feeding the port and its
+       mutant (``port_flush_shadow.sv``), with ``flush_request``, ``dp_hold``
+       and every other input free, so any flush length is covered.
+       ``res_clk``, ``res_frame`` and ``res_d`` are compared in every cycle,
+       the readies while a word is offered, the only time the records unit
+       reads them. k-induction to depth 10, with invariants on the readers by
+       port phase.
+     - PROVED
+   * - 28, ``hrx_lane.sv`` line 268, lane 2's ``inc_now_q`` stuck at 0 in
+       ``read_restart``
+     - ``read_restart`` matters only for a slot read in the cycle between a
+       restart write of ``pending`` and its copy into ``increment``. Restart
+       writes come only from the tracking's restart loads, which end four or
+       more cycles before the sequencer's first burst, and ``step`` is used
+       only for a valid burst.
+     - ``lane2_read_restart``: ``hrx_core`` with a mutated lane 2 beside
+       ``g_lane[2]``, table pins tied as for survivor 10, every lane output
+       and table request compared in every cycle. PDR, 300 s.
+     - NOT PROVED, undecided
+
+The module scopes hold for the chip because ``hrx_fit``, ``hrx_records`` and
+``hrx_result_port`` are instantiated once, their inputs are left free, and
+what is compared is everything they pass on. The core scope stops at the
+pads, which only buffer. The results are those of ``make mutant-proofs`` on
+commit f763159: two proved, two undecided within 300 s. sby's PDR engine ends
+its log on ``DONE (TIMEOUT, rc=8)`` for both undecided proofs. Sign-off's
+mutant check, which knows nothing of these proofs, still lists the four as
+survivors.
+
+A first form of the survivor 10 proof compared the dumps whenever the
+tracking's pick rested on lane 0, which it does between runs, and PDR reported
+a failing path there. sby could not write its trace, so the path was not
+seen. The comparison now follows the two reads of the dumps.
+
+``make mutant-proofs-bad`` runs two bad inputs and fails unless both are
+refused:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - result
+   * - the flush's idle byte set to 0x01
+     - NOT PROVED, counterexample: ``res_d`` differs at step 6
+   * - ``y1_resolve`` without the SUMS term, so y1 is read unresolved
+     - NOT PROVED, the induction step fails. The base case cannot reach
+       SLOPE_A in 14 cycles, so no counterexample is shown.
+
 Open items
 ----------
 
@@ -445,11 +554,16 @@ Open items
 - The result port has no flow control at the pins, and records take 520 of at
   least 1,024 ``clk`` cycles, so neither record FIFO fills in operation and
   the drop flags can be reached only through the probe.
-- Four mutants survive, as before these runs: a select of ``y1_resolve`` in
-  the fit, the reset of a mixer's upper product, the port's ``in_record``
-  on a flush and lane 2's restart read. Each acts only on values that are
-  written again before use, or in cycles that no record reaches, so no test
-  at the pins was found for them.
+- Two of the four surviving mutants stay open: the reset of lane 0's
+  upper mixer product (survivor 10) and lane 2's restart read (survivor 28).
+  The reasoning under Surviving mutants finds no pin that either one
+  changes, but their proofs in the core are undecided within 300 s, so
+  ``make mutant-proofs`` ends with NOT PROVED for them and fails. Survivors
+  9 and 18 are proved.
+- The proofs start from zeros, as sign-off's prover does, so states reached
+  only from other power-up values of registers without reset are not
+  covered. The y1 unit's resolve in the survivor 9 proof is written into the
+  wrapper from the mutated line, not read from a mutated copy of the fit.
 - The regmap run clears the sticky ``refused`` and ``trig_ignored``; the
   others are cleared in the overflow, late and stall runs.
 
