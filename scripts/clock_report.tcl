@@ -81,8 +81,13 @@ proc measure {mode corner} {
     estimate_parasitics -placement
     puts "parasitics placement"
   } else {
-    set spef [file join $parasitics [dict get $corner_names $corner stdcell].spef]
-    if {$parasitics eq "" || ![file exists $spef]} {
+    # SPEF_SLOW and SPEF_FAST name a corner's own extraction in place of
+    # sign-off's folder
+    set spef [env_or SPEF_[string toupper $corner] ""]
+    if {$spef eq "" && $parasitics ne ""} {
+      set spef [file join $parasitics [dict get $corner_names $corner stdcell].spef]
+    }
+    if {$spef eq "" || ![file exists $spef]} {
       fail "parasitics '$spef' not found"
     }
     read_spef $spef
