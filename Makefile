@@ -49,7 +49,7 @@ run = mkdir -p $(LOGS) $(REPORTS) && start=$$(date +%s) && \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
   [ $$status -eq 0 ] || { tail -n 30 $(LOGS)/$(1).log; exit $$status; }
 
-.PHONY: mutant-proofs mutant-proofs-bad all synth floorplan pdn gpl scan place cts grt route eco mend electrical final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim clock-levels gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
+.PHONY: mutant-proofs mutant-proofs-bad clock-trial all synth floorplan pdn gpl scan place cts grt route eco mend electrical final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim clock-levels gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
 
 all: flow
 
@@ -182,6 +182,33 @@ $(BUILD)/5_4_mend.odb: $(BUILD)/sums/mend
 	$(call opens,$$input,5_4_mend_check) || exit 1; \
 	[ ! -s $(BUILD)/5_4_mend_check.opens ] || { echo "mend: open nets remain after the last round"; exit 1; }; \
 	cp $$input $@
+
+# Clock trial: the clock changes listed in flow/settings/clock_eco.tcl, made on
+# the mend stage's database and judged on their own extraction. It stays out
+# of the flow, since on run 18 it left a hold miss of 0.125 ns at fast that no
+# later stage repairs. Every routed change so far has split the core's clock
+# root net, so the open nets are routed once more.
+CLOCK_TRIAL := $(BUILD)/clock_trial
+
+clock-trial: $(BUILD)/5_4_mend.odb
+	@$(call run,clock_trial,ROUTE=$(BUILD)/5_4_mend.odb SPEF_SLOW=$(BUILD)/5_4_mend_check_slow.spef \
+	  ODB=$(CLOCK_TRIAL)_changed.odb REPORTS=$(REPORTS) $(OPENROAD) flow/scripts/clock_eco.tcl)
+	@output=$(CLOCK_TRIAL)_changed.odb; stem=clock_trial_check; \
+	$(call opens,$$output,clock_trial_check) || exit 1; \
+	if [ -s $(BUILD)/clock_trial_check.opens ]; then \
+	  $(call run,clock_trial_opens,ROUTE=$$output OPENS=$(BUILD)/clock_trial_check.opens ODB=$(CLOCK_TRIAL)_opens.odb \
+	    NAME=clock_trial_opens REPORTS=$(REPORTS) $(OPENROAD) flow/scripts/reroute_opens.tcl) || exit 1; \
+	  output=$(CLOCK_TRIAL)_opens.odb; stem=clock_trial_recheck; \
+	  $(call opens,$$output,clock_trial_recheck) || exit 1; \
+	  [ ! -s $(BUILD)/clock_trial_recheck.opens ] || { echo "clock trial: open nets remain"; exit 1; }; \
+	fi; \
+	cp $$output $(CLOCK_TRIAL).odb; \
+	for mode in func shift; do for corner in slow fast; do \
+	  ODB=$(CLOCK_TRIAL).odb SPEF=$(BUILD)/$${stem}_$${corner}.spef CORNER=$$corner MODE=$$mode \
+	    SDC=flow/sdc/$$mode.sdc+flow/sdc/board.sdc $(OPENROAD) scripts/slack_report.tcl | tail -n 3; \
+	done; done; \
+	set -o pipefail; SPEF_SLOW=$(BUILD)/$${stem}_slow.spef SPEF_FAST=$(BUILD)/$${stem}_fast.spef ODB=$(CLOCK_TRIAL).odb \
+	  OUT=$(CLOCK_TRIAL)/clock $(OPENROAD) scripts/clock_report.tcl | tee $(REPORTS)/clock_trial.rpt
 
 # Electrical rounds: each extracts its input, fixes every pin over its slew,
 # capacitance or fanout limit at its driver and routes those nets and the

@@ -80,6 +80,12 @@ The records beside this file give the runs that decided something:
 - ``closure_run18.rst``: run 18, the first ``make signoff`` from a clean
   checkout through every stage with no step by hand, its hand-off views and
   ``signoff run --release`` on release 1.0.
+- ``clock_tree_analysis_run18.rst``: run 18's clock arrival by tree level at
+  the tree stage, after routing and on the final extraction, with the clock
+  wire's layers and RC and the clock cells changed after the tree stage.
+- ``clock_eco_trial.rst``: the clock changes on the routed design that the
+  analysis calls for, tried on run 18's mend database, with the clock report
+  and setup and hold before and after.
 
 ``hrx_chip_place.png`` is the placed die of run 10, written by ``make
 picture``; ``hrx_chip.png`` the routed die of run 17, by ``make
