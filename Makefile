@@ -284,7 +284,7 @@ picture-final: $(BUILD)/6_final.odb
 # command's whole run beside the project's own checks, which read the grid run
 # and the final database and write nothing that the command reads. A failing
 # check does not stop the others; the command's log is kept in the logs folder.
-OWN_CHECKS := check-em-bad grid-geometry supply-em ir-report clock-report gl-sim check-lockups signal-layers probes
+OWN_CHECKS := check-em-bad grid-geometry supply-em ir-report clock-report gl-sim check-lockups signal-layers probes mutant-proofs
 SIGNOFF_CORES ?= 12
 
 # make -n runs this recipe too, sign-off's whole run included, since it calls
@@ -506,7 +506,7 @@ early: $(BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(BUILD)/3_place.odb --out build/ci/early
 
 CI_STEPS := model bench modes flow check-floorplan check-floorplan-bad early check-em-bad check-layers-bad check-lockups-bad \
-  check-opens-bad
+  check-opens-bad mutant-proofs-bad
 
 ci:
 	@passed=0; failed=0; \

@@ -432,7 +432,7 @@ Surviving mutants
 
 Sign-off's mutant check on commit 04ddd7a leaves four mutants undecided by
 its own prover and uncaught by the bench, and so does its run on commit
-92ff49a, which has the proofs below. Each mutant was followed through the RTL
+59bbe76, which has the proofs below. Each mutant was followed through the RTL
 to the pins, and none was found to change a pin in any cycle, so no test at
 the pins was written for it. ``make
 mutant-proofs`` (``formal/mutants/prove.py``, run by SymbiYosys) proves them
@@ -511,7 +511,7 @@ The module scopes hold for the chip because ``hrx_fit``, ``hrx_records`` and
 ``hrx_result_port`` are instantiated once, their inputs are left free, and
 what is compared is everything they pass on. The core scope stops at the
 pads, which only buffer. The results are those of ``make mutant-proofs`` on
-commit f763159: two proved, two undecided within 300 s. sby's PDR engine ends
+commit a3a2b0e: two proved, two undecided within 300 s. sby's PDR engine ends
 its log on ``DONE (TIMEOUT, rc=8)`` for both undecided proofs. Sign-off's
 mutant check, which knows nothing of these proofs, still lists the four as
 survivors.

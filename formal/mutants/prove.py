@@ -11,6 +11,7 @@ status is 0 only for PROVED.
 
 import argparse
 import json
+import os
 import pathlib
 import re
 import shutil
@@ -212,7 +213,7 @@ def main():
     parser.add_argument("--out", default="build/formal")
     args = parser.parse_args()
     spec = MUTANTS[args.name]
-    folder = (ROOT / args.out / args.name).resolve()
+    folder = ROOT / args.out / args.name
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
@@ -266,13 +267,13 @@ def main():
         print(f"PROVED {args.name}")
         return 0
     if re.search(r"returned FAIL for basecase|DONE \(FAIL", log):
-        print(f"NOT PROVED {args.name}: counterexample, {folder.relative_to(ROOT)}/proof/engine_0")
+        print(f"NOT PROVED {args.name}: counterexample, {os.path.relpath(folder, ROOT)}/proof/engine_0")
     elif re.search(r"returned FAIL for induction", log):
-        print(f"NOT PROVED {args.name}: the induction step fails, {folder.relative_to(ROOT)}/proof/engine_0")
+        print(f"NOT PROVED {args.name}: the induction step fails, {os.path.relpath(folder, ROOT)}/proof/engine_0")
     elif re.search(r"DONE \(TIMEOUT", log):
         print(f"NOT PROVED {args.name}: undecided within {args.seconds} s")
     else:
-        print(f"NOT PROVED {args.name}: no verdict, see {folder.relative_to(ROOT)}/sby.log")
+        print(f"NOT PROVED {args.name}: no verdict, see {os.path.relpath(folder, ROOT)}/sby.log")
     return 1
 
 
