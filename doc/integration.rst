@@ -162,11 +162,11 @@ their switching current through the ring from the I/O supply pads at the east
 end of the south side (positions 13 to 16) and of the north side (14 to 16).
 Board decoupling for IOVDD belongs at those pads.
 
-On run 18's final layout (bit-identical to run 17's), at 1.25 times the peak workload's power, the grid
+On run 19's final layout, at 1.25 times the peak workload's power, the grid
 measured:
 
 =========================== ============================== =========================================
-check                       specification                  run 18
+check                       specification                  run 19
 =========================== ============================== =========================================
 static drop                 2 % of 1.2 V per rail          0.446 % on VDD, 0.529 % on VSS
 supply EM, every wire and   under half of the LEF limit    worst 81 % of the bar (a Metal1 rail),
@@ -174,11 +174,11 @@ via                                                        pad entries at most 2
                                                            (``u_pad_vss_n0``, ``u_pad_vss_s0``)
 supply EM, entry arrays     under half of the LEF limit    worst cut 0.496 mA, 10 % of the bar
 cut by cut                                                 (``u_pad_vss_n0``)
-pad currents                within 1 % of the rail's       VDD 125.03 mA, VSS 125.02 mA, against
-                            cells and macros               125.02 mA
+pad currents                within 1 % of the rail's       VDD 125.04 mA, VSS 125.02 mA, against
+                            cells and macros               125.03 mA
 =========================== ============================== =========================================
 
-Run 18's pads deliver these currents at 1.25 times the peak workload:
+Run 19's pads deliver these currents at 1.25 times the peak workload:
 
 ======= ========= ========= ========= ========= =========
 supply  east      north 0   north 1   south     west
@@ -202,7 +202,7 @@ bonded, because the grid analysis draws the current through all ten.
 
 The design plan (Power grid, Electromigration) also gives a Black's-law
 estimate of 0.183 of the LEF limit, which rests on copper's parameters. The
-EM check lists the 542 items of run 18 that are above it as an analysis, and
+EM check lists the 535 items of run 19 that are above it as an analysis, and
 the specification's bar is the one that binds.
 
 Clocks
@@ -365,11 +365,11 @@ Power
 -----
 
 At the peak workload the chip takes 125.6 mW at the typical corner, of which
-120.0 mW is drawn from the core supply (run 18). From VDD
+120.0 mW is drawn from the core supply (run 19). From VDD
 that is about 100 mA at 1.2 V. The figure is sign-off's power analysis of
-run 18's final layout. Its switching activity is the bench's workload run,
+run 19's final layout. Its switching activity is the bench's workload run,
 with every channel active, full-scale input and the shortest interval (256
-samples) at 32 MS/s, and all 288,901 pins were annotated. The static drop
+samples) at 32 MS/s, and all 288,912 pins were annotated. The static drop
 and EM figures are taken at 1.25 times this load. MBIST's own power near the
 memories is not measured.
 
@@ -401,7 +401,7 @@ directly and must stay high, and it holds off the SPI slave's clear by
 ``spi_csn``, so ``spi_miso`` is driven whatever the level of ``spi_csn``.
 
 There are eight chains. Chain c runs from ``adc_d[c]`` to ``res_d[c]`` for
-c = 0 to 7 and holds 1,263 or 1,264 of the 10,109 scan flops (run 18), so a
+c = 0 to 7 and holds 1,263 or 1,264 of the 10,109 scan flops (run 19), so a
 full load takes 1,264 shift cycles, about 51 µs at 25 MHz.
 
 1. With ``clk`` stopped low, set ``test_mode`` and ``scan_en`` high.
@@ -414,7 +414,7 @@ full load takes 1,264 shift cycles, about 51 µs at 25 MHz.
    pulses, stop ``clk`` low again and raise ``scan_en``.
 
 The 5 ns minimum at the inputs holds the scan data against the ``clk`` tree,
-which the plan budgets at 3.5 ns. In run 18 the shift on the final netlist
+which the plan budgets at 3.5 ns. In run 19 the shift on the final netlist
 passed through every chain with no wrong bit, 2,721 shift cycles in all
 (``make gl-sim``), and each of the 9 domain changes along the chains has its
 lockup latch (``make check-lockups``). Capture has
@@ -441,7 +441,7 @@ both ports of the two record FIFOs included, and destroys their contents.
 5. Lower ``mbist_en`` and repeat boot steps 4 to 8 before the datapath is
    used again.
 
-In run 18 the final netlist finished the test in 5,138 cycles with
+In run 19 the final netlist finished the test in 5,138 cycles with
 ``mbist_fail`` low, and flagged a memory model with one stuck cell
 (``make gl-sim``).
 
@@ -450,8 +450,7 @@ Views
 
 ``make handoff`` writes the views of the final design, one OpenROAD session
 per corner, and fails when a view is missing or empty. None is committed. Run
-18's views were written at release 1.0's commit from run 18's final
-database.
+19's views were written from run 19's final database.
 
 ========= ==================================================================
 view      content
@@ -471,19 +470,20 @@ SDC       the constraints of each mode: func, shift and mbist
 Open items
 ----------
 
-The chip is not signed off. These items are open in run 18:
+The chip is not signed off. These items are open in run 19:
 
-- ``spi_miso`` is timed 0.25 pF beyond its pad's tables at 10 pF of board
-  load (Loads); at slow the flop into ``spi_miso`` drives 659 fF against
-  600, a lane flop and a gate drive up to 310 fF against 300, and one memory
-  self-test address pin has a 0.639 ns slew against 0.595.
-- Clock insertion is 3.867 ns and skew 1.263 ns from the ``clk`` pad at the
+- Clock insertion is 3.882 ns and skew 1.605 ns from the ``clk`` pad at the
   slow corner, against 3.5 ns and 0.6 ns, and seven memory clock pins lead
   the registers by 0.682 to 0.843 ns, below the 0.85 to 1.0 ns window.
   Setup and hold are met with this tree in every mode and corner.
-- 68,665 logic cells against the planned 33,000.
+- The limits give ``spi_miso`` its 9.7 pF board load in func only, and the
+  shift and mbist constraints, which carry the same 9.7 pF, are read as
+  looser than the limits.
 - The probe build finds a FIFO write under the undelayed hold after a
   restart (design review, R3-7).
+- The path from ``spi_csn`` to the enable of the ``spi_miso`` pad has no
+  budget of its own, and hold at a light board load is not checked (design
+  review, R5-4 and R5-5).
 - Scan capture is neither timed nor simulated on the netlist, the minimum
   pulse width of ``trig`` is not specified, and no order of the supplies at
   power-up is specified.

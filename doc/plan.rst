@@ -597,6 +597,29 @@ earlier tree of run 13, so about 0.3 ns is kept in hand.
      - 0.13 to 0.25
      - 2.8 to 3.0
 
+The clock tree analysis of run 18 measured the same stages on the final
+extraction at slow, along the path of the latest register (lane 2's
+``dump_q_of[8]``, behind a gated ``sums_clk`` tree) and at the mean:
+
+=================================== ============= ============= ==================
+stage                               estimate (ns) tree stage    final extraction
+                                                  (ns)          (ns)
+=================================== ============= ============= ==================
+first trunk repeater                0.30          0.145         0.136
+root buffer                         0.67          0.647         0.546
+first H-tree buffer                 0.96          0.887         0.762
+gate of the latest branch           \-            1.638         1.681
+leaf buffer of the latest register  \-            2.919         3.630
+registers' mean                     2.8 to 3.0    2.874         2.877
+latest register                     3.0           3.101         3.867
+=================================== ============= ============= ==================
+
+The trunk and the upper tree come out faster than estimated, because the
+estimate's clock wire resistance is three to eight times the routed one. The
+latest branch is 0.77 ns later than at the tree stage, because four of its
+sub-tree nets cross the memory band two or three times. Run 19 reads 3.882 ns
+for the latest register on the same tree.
+
 A gated branch has its feed buffer, the gate (about 0.2 ns), two levels of
 its own tree and a split leaf. Its feed buffer hangs from the register tree
 at the point whose arrival leaves the branch slightly early, and delay cells
