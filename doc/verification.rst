@@ -512,7 +512,9 @@ The module scopes hold for the chip because ``hrx_fit``, ``hrx_records`` and
 what is compared is everything they pass on. The core scope stops at the
 pads, which only buffer. The results are those of ``make mutant-proofs`` on
 commit a3a2b0e: two proved, two undecided within 300 s. sby's PDR engine ends
-its log on ``DONE (TIMEOUT, rc=8)`` for both undecided proofs. Sign-off's
+its log on ``DONE (TIMEOUT, rc=8)`` for both undecided proofs. Run again with
+``--seconds 2400`` each, beside run 19's sign-off, both ended the same way,
+PDR having reached frame 54 for survivor 10 and frame 15 for survivor 28. Sign-off's
 mutant check, which knows nothing of these proofs, still lists the four as
 survivors.
 
@@ -557,7 +559,8 @@ Open items
 - Two of the four surviving mutants stay open: the reset of lane 0's
   upper mixer product (survivor 10) and lane 2's restart read (survivor 28).
   The reasoning under Surviving mutants finds no pin that either one
-  changes, but their proofs in the core are undecided within 300 s, so
+  changes, but their proofs in the core are undecided within 300 s, and
+  within 2,400 s, so
   ``make mutant-proofs`` ends with NOT PROVED for them and fails. Survivors
   9 and 18 are proved.
 - The proofs start from zeros, as sign-off's prover does, so states reached
