@@ -46,6 +46,9 @@ run netlist and flow                       stage     WNS (ns)  TNS (ns)   hold  
 18  clean checkout of 6bd2cba (flow of    GDS       0.148     0          met      0          0     \-
     294eba4, 14 threads), make signoff;
     final database equal to run 17's
+19  clean checkout of 0598bd2, stages to  GDS       0.147     0          met      0          0     \-
+    the mend rounds from run 18's build,
+    electrical rounds, make signoff
 === ====================================== ========= ========= ========== ======== ========== ===== ============
 
 From run 11 on, the flow runs to the filled GDS. Timing at placement and
@@ -80,6 +83,8 @@ The records beside this file give the runs that decided something:
 - ``closure_run18.rst``: run 18, the first ``make signoff`` from a clean
   checkout through every stage with no step by hand, its hand-off views and
   ``signoff run --release`` on release 1.0.
+- ``closure_run19.rst``: run 19, the electrical rounds after the mend rounds,
+  to a whole sign-off run, and ``signoff run --release`` on release 1.1.
 - ``clock_tree_analysis_run18.rst``: run 18's clock arrival by tree level at
   the tree stage, after routing and on the final extraction, with the clock
   wire's layers and RC and the clock cells changed after the tree stage.
@@ -88,5 +93,5 @@ The records beside this file give the runs that decided something:
   and setup and hold before and after.
 
 ``hrx_chip_place.png`` is the placed die of run 10, written by ``make
-picture``; ``hrx_chip.png`` the routed die of run 17, by ``make
-picture-final``, which is run 18's too (one final database).
+picture``; ``hrx_chip.png`` the routed die of run 19, by ``make
+picture-final``.
