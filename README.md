@@ -126,8 +126,9 @@ under its needs, so sign-off's copy of the project has them. Run 19 wrote
 `make signoff` ends with make's status 2 when any of the project's own checks
 or the sign-off command itself fails (its recipe exits with 1, which make
 reports as Error 1), and with 0 when every own check passes and sign-off gives
-PASS or OPEN. On run 19 it ends with 2, since `make clock-report`, `make
-probes` and `make mutant-proofs` fail on their listed misses. With these
+PASS or OPEN. On run 19 it ended with 2, from `make clock-report`, `make probes` and
+sign-off's verdict. `make mutant-proofs` also fails, on its two undecided
+proofs. With these
 misses the chip is not signed off.
 
 ## Release 1.1
