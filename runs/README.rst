@@ -49,6 +49,8 @@ run netlist and flow                       stage     WNS (ns)  TNS (ns)   hold  
 19  clean checkout of 0598bd2, stages to  GDS       0.147     0          met      0          0     \-
     the mend rounds from run 18's build,
     electrical rounds, make signoff
+20  run 19's layout at e0dd16d (release  GDS       0.147     0          met      0          0     \-
+    1.1), make signoff and --release
 === ====================================== ========= ========= ========== ======== ========== ===== ============
 
 From run 11 on, the flow runs to the filled GDS. Timing at placement and

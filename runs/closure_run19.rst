@@ -85,3 +85,25 @@ Every pin now meets its limits, so the electrical row was removed, and the
 faults check passed with a note that its ``tool:`` row covers nothing, so that
 row was removed too. ``make signoff`` ended with status 2, from the clock
 report, the probes and the sign-off verdict.
+
+Release run
+-----------
+
+Run 20 is ``make signoff`` again on run 19's build, at e0dd16d (release 1.1),
+with the two rows off the open list and ``make mutant-proofs`` among the own
+checks. Every stage and the grid copy were up to date, so the own checks and
+the whole sign-off run ran again::
+
+    SIGNOFF OPEN hrx_chip (not signed off): 29 passed; open: sdc
+
+``runs/signoff.csv`` came out the same as run 19's. The own checks gave the
+same results as in run 19, and ``make mutant-proofs`` proved survivors 9 and
+18 and left 10 and 28 undecided within 300 s. ``make`` ended with status 2.
+
+``signoff run --release -j 4 --out build/signoff_release`` ran beside it on
+the same build and commit::
+
+    PASS  30 checks, electrical (28 of 28), faults (1 of 1) and record (19 of 19)
+          among them; drc 3 of 3, lvs 25 of 25
+    FAIL  sdc (29 of 31): load/shift and load/mbist, spi_miso's 9.7 pF
+    SIGNOFF FAIL hrx_chip (not signed off): 30 passed; failed: sdc

@@ -133,12 +133,16 @@ misses the chip is not signed off.
 
 ## Release 1.1
 
-Release 1.1 is the commit that the run table names with run 20, at which
-`make signoff` and `signoff run --release` were run on run 19's layout. It
-holds the RTL frozen at 6eb8dce, the flow and configuration of run 19 with
-the electrical rounds, and the open list above. It is not signed off, since
-the sdc rows, the clock tree, the `hold_start` probe and two mutant proofs
-stay open.
+Release 1.1 is commit e0dd16d: the RTL frozen at 6eb8dce, the flow and
+configuration of run 19 with the electrical rounds, and the open list above.
+Later commits change the README and the run records only. On run 19's layout,
+at that commit, `make signoff` (run 20) gave **SIGNOFF OPEN**: 29 checks
+passed and sdc was open on its two listed rows, with setup +0.147 ns and hold
++0.079 ns. `make` ended with status 2, from the clock report, the probes and
+the mutant proofs. `signoff run --release` on the same build gave **SIGNOFF
+FAIL**: 30 checks passed, record (19 of 19) among them, and sdc failed on the
+two rows of `spi_miso`'s load in shift and mbist, which the release bars do
+not accept. Release 1.1 is therefore not signed off.
 
 Release 1.0 (8402f07) gave SIGNOFF FAIL under `signoff run --release` on
 run 18's build, on electrical and the planted supply EM fault, which run 19
