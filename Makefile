@@ -49,7 +49,7 @@ run = mkdir -p $(LOGS) $(REPORTS) && start=$$(date +%s) && \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
   [ $$status -eq 0 ] || { tail -n 30 $(LOGS)/$(1).log; exit $$status; }
 
-.PHONY: mutant-proofs mutant-proofs-bad clock-trial all synth floorplan pdn gpl scan place cts grt route eco mend electrical final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim clock-levels gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
+.PHONY: light-load-hold light-load-hold-bad mutant-proofs mutant-proofs-bad clock-trial all synth floorplan pdn gpl scan place cts grt route eco mend electrical final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim clock-levels gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
 
 all: flow
 
@@ -284,7 +284,8 @@ picture-final: $(BUILD)/6_final.odb
 # command's whole run beside the project's own checks, which read the grid run
 # and the final database and write nothing that the command reads. A failing
 # check does not stop the others; the command's log is kept in the logs folder.
-OWN_CHECKS := check-em-bad grid-geometry supply-em ir-report clock-report gl-sim check-lockups signal-layers probes mutant-proofs
+OWN_CHECKS := check-em-bad grid-geometry supply-em ir-report clock-report light-load-hold gl-sim check-lockups signal-layers probes \
+  mutant-proofs
 SIGNOFF_CORES ?= 12
 
 # make -n runs this recipe too, sign-off's whole run included, since it calls
@@ -356,6 +357,21 @@ clock-report:
 	@mkdir -p $(REPORTS)
 	@set -o pipefail; ODB=$(GRID_RUN)/layout/final.odb PARASITICS=$(GRID_RUN)/parasitics OUT=build/grid/clock \
 	  $(OPENROAD) scripts/clock_report.tcl | tee $(REPORTS)/clock.rpt
+
+# spi_miso's hold at fast with 1 pF on the bus, and a host that needs 2.5 ns
+# of hold, which the check must refuse
+light-load-hold: light-load-hold-bad
+	@mkdir -p $(REPORTS)
+	@set -o pipefail; ODB=$(GRID_RUN)/layout/final.odb SPEF=$(GRID_RUN)/parasitics/fast_1p32V_m40C.spef \
+	  $(OPENROAD) -threads 2 scripts/light_load_hold.tcl | tee $(REPORTS)/light_load_hold.rpt
+
+light-load-hold-bad:
+	@if ODB=$(GRID_RUN)/layout/final.odb SPEF=$(GRID_RUN)/parasitics/fast_1p32V_m40C.spef HOST_HOLD=2.5 \
+	  $(OPENROAD) -threads 2 scripts/light_load_hold.tcl > build/light_load_hold_bad.log 2>&1; then \
+	  echo "the light-load hold check passed a host hold of 2.5 ns"; exit 1; \
+	fi
+	@grep -q "^FAIL spi_miso hold" build/light_load_hold_bad.log || { tail -n 5 build/light_load_hold_bad.log; exit 1; }
+	@echo "the light-load hold check refused a host hold of 2.5 ns, as it must"
 
 # clk arrival by tree level at the tree stage, after detailed routing and on
 # the sign-off extraction, for the final layout's outliers and each state's own

@@ -415,8 +415,11 @@ with OpenSTA at slow (input slew 0.1 ns) and at fast.
      - minor
      - With the host sampling a full period after the launch, the host's
        hold is met by the chip's clock-to-output delay from the same edge.
-       A fast-corner hold check at a light load is not run, an open item.
-     - not covered
+       ``make light-load-hold`` times the pin at fast with 1 pF on the
+       final layout's own extraction. On run 19 the data path holds by
+       2.041 ns and the enable path by 2.061 ns, and a host that needs
+       2.5 ns of hold is refused.
+     - light-load hold at fast
    * - R5-6
      - The 10 ns budget for ``spi_miso`` in shift has no source in the
        requirements, which put scan on the ADC and result pads.

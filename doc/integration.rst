@@ -482,8 +482,7 @@ The chip is not signed off. These items are open in run 19:
 - The probe build finds a FIFO write under the undelayed hold after a
   restart (design review, R3-7).
 - The path from ``spi_csn`` to the enable of the ``spi_miso`` pad has no
-  budget of its own, and hold at a light board load is not checked (design
-  review, R5-4 and R5-5).
+  budget of its own (design review, R5-4).
 - Scan capture is neither timed nor simulated on the netlist, the minimum
   pulse width of ``trig`` is not specified, and no order of the supplies at
   power-up is specified.

@@ -43,6 +43,7 @@ Release 1.1 is named below, and release 1.0 was commit 8402f07.
 | recovery and removal | no negative slack | met | sign-off, run 19 |
 | slew, capacitance and fanout | Liberty's limits; `spi_miso` at its 9.7 pF board load | met at every mode and corner | sign-off, run 19 |
 | clock slew at typical | 150 ps | met | sign-off, run 19 |
+| `spi_miso` hold at fast with 1 pF on the bus | no negative slack | +2.041 ns data, +2.061 ns enable | `make light-load-hold`, run 19 |
 | clock insertion and skew from the `clk` pad | 3.5 ns and 0.6 ns | 3.882 ns and 1.605 ns at slow in func, skew 2.004 ns in shift (open) | `make clock-report`, run 19 |
 | memory clock lead | 0.85 to 1.0 ns at slow | 0.697 to 0.985 ns, seven pins below (open) | `make clock-report`, run 19 |
 | static IR drop at 1.25 × peak power | 2% per rail | 0.446% VDD, 0.529% VSS | `make ir-report`, run 19 |
