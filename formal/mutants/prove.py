@@ -7,6 +7,11 @@ The mutated module is a run-time copy of its RTL file, renamed NAME_mutant,
 beside the unchanged RTL in a wrapper that asserts their outputs agree. The
 last line printed is "PROVED NAME" or "NOT PROVED NAME: reason", and the exit
 status is 0 only for PROVED.
+
+The lane mutants (survivors 10 and 28) are proved in hrx_core by k-induction:
+the shadow lane's registers are asserted equal to the real lane's, but for
+those the mutant sets apart, whose invariants are in a file here
+(mixer_high_reset.svh, lane2_read_restart.svh).
 """
 
 import argparse
@@ -43,6 +48,52 @@ LANE_TABLE = ("rtl/hrx_lane.sv",
               "  assign table_rdata = shadow_table_rdata;\n  assign mbist_fail = shadow_table_fail;\n"
               "  assign shadow_table_req = table_req;\n  assign shadow_table_we = table_we;\n"
               "  assign shadow_table_addr = table_addr;\n")
+
+
+# The shadow lane's mixers form their partial products and their sum from the
+# real lane's mixer registers (sample_q, the table value, low and high), which
+# the proofs assert equal to the shadow's own, so the solver meets the same
+# product rows once and not twice. In every state where those assertions hold
+# this is what the shadow's own registers give; a mutated register (survivor
+# 10's high) is read from the shadow's own copy.
+MIXER_PORTS = [(m, r, width) for m in "iq" for r, width in (("sample_q", "signed [11:0]"), ("value", "signed [15:0]"),
+                                                              ("low", "signed [21:0]"), ("high", "signed [21:0]"))]
+
+LANE_MIXERS = ("rtl/hrx_lane.sv",
+               "  output logic [7:0]          shadow_table_addr\n);",
+               "  output logic [7:0]          shadow_table_addr,\n"
+               + ",\n".join(f"  input  logic {width:<15} real_mixer_{m}_{r}" for m, r, width in MIXER_PORTS) + "\n);")
+
+
+def lane_mixer_edits(mutant_i):
+    edits = [LANE_MIXERS]
+    for m, negate in (("i", "1'b0"), ("q", "1'b1")):
+        module = "hrx_mixer_mutant" if m == "i" and mutant_i else "hrx_mixer_shared"
+        edits.append(("rtl/hrx_lane.sv",
+                      f"  hrx_mixer #(\n    .NEGATE({negate})\n  ) u_mixer_{m} (",
+                      f"  {module} #(\n    .NEGATE({negate})\n  ) u_mixer_{m} (\n"
+                      + "".join(f"    .real_{r}(real_mixer_{m}_{r}),\n" for r in ("sample_q", "value", "low", "high"))))
+    return edits
+
+
+def mixer_shared(text, apart):
+    """hrx_mixer's text with the real mixer's registers as ports, read in
+    place of the copy's own but for the registers in apart"""
+    ports = ("  output logic signed [26:0] product\n);",
+             "  output logic signed [26:0] product,\n  input  logic signed [11:0] real_sample_q,\n"
+             "  input  logic signed [15:0] real_value,\n  input  logic signed [21:0] real_low,\n"
+             "  input  logic signed [21:0] real_high\n);")
+    # the table value is read with sample_q, from the real lane's fine
+    # correction, whose registers the proofs also assert equal
+    reads = {"ports": (ports, 1), "sample_q": (("rows(value, sample_q[", "rows(real_value, real_sample_q["), 2),
+             "low": (("27'(low)", "27'(real_low)"), 2), "high": (("27'(high)", "27'(real_high)"), 2)}
+    for register, ((old, new), count) in reads.items():
+        if register in apart:
+            continue
+        if text.count(old) != count:
+            sys.exit(f"NOT PROVED: {old!r} is found {text.count(old)} times in hrx_mixer.sv, not {count}")
+        text = text.replace(old, new)
+    return text
 
 
 def lane_shadow(lane, dumps):
@@ -97,7 +148,8 @@ def lane_shadow(lane, dumps):
     .shadow_table_fail  (table_fail[{lane}]),
     .shadow_table_req   (shadow_table_req),
     .shadow_table_we    (shadow_table_we),
-    .shadow_table_addr  (shadow_table_addr)
+    .shadow_table_addr  (shadow_table_addr),
+""" + ",\n".join(f"    .real_mixer_{m}_{r} ({real}.u_mixer_{m}.{r})" for m, r, _ in MIXER_PORTS) + f"""
   );
 
   logic shadow_pins_bad;
@@ -135,6 +187,58 @@ def lane_shadow(lane, dumps):
     return text + "\n  always_comb assert (!(shadow_pins_bad || shadow_dumps_bad));\n"
 
 
+# Every register of hrx_lane at MODES=6, where all four slots of lanes 0 and 2
+# are used, but for those of its table's wrapper, which the shadow lane shares
+# with the real one. The induction proofs in the core assert the shadow lane
+# equal to the real one in each register that the mutant leaves alone.
+def lane_registers():
+    names = ["hold", "burst_valid_q", "burst_slot_q", "sample_q", "burst_first_q", "burst_last_q",
+             "burst_at_k_q", "inc_write_q", "inc_slot_q", "inc_value_q", "inc_now_q", "read_slot",
+             "valid_pipe", "first_pipe", "last_pipe", "pending_valid", "restart_load", "waiting", "late",
+             "low_cleared", "high_cleared", "read_restart", "low_before", "step", "carry_2", "step_sign_2",
+             "high_before", "host_pipe", "eps_2", "base_low_i", "base_low_q", "base_high_i", "base_high_q",
+             "upper_i", "upper_q", "carry_i", "carry_q", "phase_closed", "sums_closed", "dump_ready", "dump_pick"]
+    names += [f"slot_pipe[{n}]" for n in range(1, 10)] + [f"sample_pipe[{n}]" for n in range(1, 6)]
+    for array in ("increment", "pending", "phase_low", "phase_high", "sum_low_i", "sum_low_q", "sum_high_i",
+                  "sum_high_q"):
+        names += [f"{array}[{s}]" for s in range(4)]
+    names += [f"u_fine.{r}" for r in ("digit_one", "digit_two", "digit_negative", "cosine_1", "sine_1",
+                                      "negative_1", "cosine_2", "sine_2", "cosine_fine", "sine_fine")]
+    names += [f"u_fine.{array}[{p}]" for array in ("sine_part_1", "cosine_part_1") for p in range(3)]
+    names += [f"{m}.{r}" for m in ("u_mixer_i", "u_mixer_q") for r in ("sample_q", "low", "high", "product")]
+    for s in range(4):
+        names += [f"g_dump[{s}].g_used.{r}" for r in ("held_i", "held_q", "held_phase", "u_sums_gate.u_cell.state",
+                                                     "u_phase_gate.u_cell.state")]
+    return names
+
+
+def lane_equal(lane, apart):
+    """Assertions that the shadow lane's registers equal the real lane's, but
+    for the registers in apart, which the mutant may set apart."""
+    real = f"g_lane[{lane}].u_lane"
+    lines = [f"    assert (u_shadow.{r} == {real}.{r});" for r in lane_registers() if r not in apart]
+    return "\n  always_comb begin\n" + "\n".join(lines) + "\n  end\n"
+
+
+# The two proofs in the core: a shadow lane beside the real one, its
+# registers asserted equal to the real lane's but for those the mutant sets
+# apart, and the proof's own invariants on those (a file here).
+MIXER_HIGH = {
+    "modules": ["hrx_lane", "hrx_mixer"], "shadow": lane_shadow(0, "tracked"), "lane": 0,
+    "apart": ["u_mixer_i.high", "u_mixer_i.product", "upper_i", "carry_i"]
+             + [f"g_dump[{s}].g_used.held_i" for s in range(4)],
+    "invariants": "formal/mutants/mixer_high_reset.svh", "engine": "induction", "depth": 4}
+
+LANE2_RESTART = {
+    "modules": ["hrx_lane"], "shadow": lane_shadow(2, "exact"), "lane": 2,
+    "apart": ["read_restart", "step", "carry_2", "step_sign_2"],
+    "invariants": "formal/mutants/lane2_read_restart.svh", "engine": "induction", "depth": 4}
+
+MIXER_HIGH_LINES = ("rtl/hrx_mixer.sv",
+                    "      low <= '0;\n      high <= '0;\n    end else begin\n"
+                    "      low <= rows(value, sample_q[5:0], 1'b0);\n      high <= rows(value, sample_q[11:6], 1'b1);\n"
+                    "    end\n  end\n")
+
 # Each mutant: its survivor number, the modules copied with its edits, the
 # wrapper (a file here, or hrx_core with a shadow instance added), and the
 # engine: k-induction to a depth, or property-directed reachability.
@@ -142,31 +246,25 @@ MUTANTS = {
     "fit_y1_resolve": {
         "survivor": 9, "modules": [], "resolve": "fire && (state == PREPARE_SUM || 1'b1)",
         "wrapper": "formal/mutants/fit_shadow.sv", "top": "fit_shadow", "engine": "induction", "depth": 28},
-    "mixer_high_reset": {
-        "survivor": 10, "modules": ["hrx_lane", "hrx_mixer"],
-        "edits": [LANE_PORTS, LANE_TABLE,
-                  ("rtl/hrx_lane.sv", "  hrx_mixer #(\n    .NEGATE(1'b0)\n  ) u_mixer_i (",
-                   "  hrx_mixer_mutant #(\n    .NEGATE(1'b0)\n  ) u_mixer_i ("),
-                  ("rtl/hrx_mixer.sv",
-                   "      low <= '0;\n      high <= '0;\n    end else begin\n"
-                   "      low <= rows(value, sample_q[5:0], 1'b0);\n      high <= rows(value, sample_q[11:6], 1'b1);\n"
-                   "    end\n  end\n",
-                   "      low <= '0;\n    end else begin\n      low <= rows(value, sample_q[5:0], 1'b0);\n"
-                   "    end\n  end\n\n  always_ff @(posedge clk) begin\n"
-                   "    high <= rows(value, sample_q[11:6], 1'b1);\n  end\n")],
-        "shadow": lane_shadow(0, "tracked"), "engine": "pdr"},
+    "mixer_high_reset": dict(
+        MIXER_HIGH, survivor=10,
+        edits=[LANE_PORTS, LANE_TABLE] + lane_mixer_edits(True) + [
+            MIXER_HIGH_LINES + ("      low <= '0;\n    end else begin\n      low <= rows(value, sample_q[5:0], 1'b0);\n"
+                                "    end\n  end\n\n  always_ff @(posedge clk) begin\n"
+                                "    high <= rows(value, sample_q[11:6], 1'b1);\n  end\n",)]),
     "port_flush_in_record": {
         "survivor": 18, "modules": ["hrx_result_port"], "edits": [PORT_FLUSH],
         "wrapper": "formal/mutants/port_flush_shadow.sv", "top": "port_flush_shadow", "engine": "induction"},
-    "lane2_read_restart": {
-        "survivor": 28, "modules": ["hrx_lane"],
-        "edits": [LANE_PORTS, LANE_TABLE,
-                  ("rtl/hrx_lane.sv",
-                   "read_restart <= write_slot[burst_slot] && inc_now_q;",
-                   "read_restart <= write_slot[burst_slot] && 1'b0;")],
-        "shadow": lane_shadow(2, "exact"), "engine": "pdr"},
-    # bad inputs: y1 read unresolved after SUMS, and the flush's idle byte
-    # 0x01, which res_d shows
+    "lane2_read_restart": dict(
+        LANE2_RESTART, survivor=28,
+        edits=[LANE_PORTS, LANE_TABLE] + lane_mixer_edits(False) + [
+            ("rtl/hrx_lane.sv", "read_restart <= write_slot[burst_slot] && inc_now_q;",
+             "read_restart <= write_slot[burst_slot] && 1'b0;")]),
+    # bad inputs: y1 read unresolved after SUMS, the flush's idle byte 0x01,
+    # which res_d shows, lane 0's in-phase high formed from the sample's low
+    # half, which changes every sum of the lane, and lane 2's read_restart
+    # set by every write of the slot read, so a slot read as the tracking
+    # writes its next increment adds that increment a pair early
     "bad_fit_resolve": {
         "survivor": None, "modules": [], "resolve": "fire && (state == PREPARE_SUM)",
         "wrapper": "formal/mutants/fit_shadow.sv", "top": "fit_shadow", "engine": "induction", "depth": 28},
@@ -176,12 +274,22 @@ MUTANTS = {
                    "      if (flush) begin\n        in_record_next   = 1'b0;",
                    "      if (flush) begin\n        byte_next        = 8'd1;\n        in_record_next   = 1'b0;")],
         "wrapper": "formal/mutants/port_flush_shadow.sv", "top": "port_flush_shadow", "engine": "induction"},
+    "bad_mixer_high_half": dict(
+        MIXER_HIGH, survivor=None,
+        edits=[LANE_PORTS, LANE_TABLE] + lane_mixer_edits(True) + [
+            ("rtl/hrx_mixer.sv", "high <= rows(value, sample_q[11:6], 1'b1);",
+             "high <= rows(value, sample_q[5:0], 1'b1);")]),
+    "bad_lane2_restart_any": dict(
+        LANE2_RESTART, survivor=None,
+        edits=[LANE_PORTS, LANE_TABLE] + lane_mixer_edits(False) + [
+            ("rtl/hrx_lane.sv", "read_restart <= write_slot[burst_slot] && inc_now_q;",
+             "read_restart <= write_slot[burst_slot];")]),
 }
 
 DEPTH = 10
 
 
-def mutated(name, module, edits, folder):
+def mutated(name, module, edits, folder, apart=()):
     file = f"rtl/{module}.sv"
     text = (ROOT / file).read_text()
     for where, old, new in edits:
@@ -191,6 +299,8 @@ def mutated(name, module, edits, folder):
         if count != 1:
             sys.exit(f"NOT PROVED {name}: the text to change is found {count} times in {file}, not once")
         text = text.replace(old, new)
+    if module == "hrx_mixer":
+        text = mixer_shared(text, [r.split(".")[1] for r in apart if r.startswith("u_mixer_i.")])
     text = text.replace(f"module {module} #(", f"module {module}_mutant #(", 1)
     path = folder / f"{module}_mutant.sv"
     path.write_text(text)
@@ -220,9 +330,21 @@ def main():
 
     files = [f for f in json.loads((ROOT / "design.json").read_text())["files"] if f != "rtl/hrx_chip.sv"]
     files = [str(ROOT / f) for f in files]
-    files += [str(mutated(args.name, module, spec["edits"], folder)) for module in spec["modules"]]
+    files += [str(mutated(args.name, module, spec["edits"], folder, spec.get("apart", ())))
+              for module in spec["modules"]]
+    if "lane" in spec:
+        # the shadow lane's unmutated mixers
+        shared = folder / "hrx_mixer_shared.sv"
+        text = mixer_shared((ROOT / "rtl/hrx_mixer.sv").read_text(), [])
+        shared.write_text(text.replace("module hrx_mixer #(", "module hrx_mixer_shared #(", 1))
+        files.append(str(shared))
     if "shadow" in spec:
-        files.append(str(core_shadow(spec["shadow"], folder)))
+        shadow = spec["shadow"]
+        if "invariants" in spec:
+            # the shadow lane's registers equal the real lane's, but for those
+            # the mutant sets apart, and the proof's own invariants
+            shadow += lane_equal(spec["lane"], spec["apart"]) + "\n" + (ROOT / spec["invariants"]).read_text()
+        files.append(str(core_shadow(shadow, folder)))
         top = "hrx_core_shadow"
     else:
         wrapper = ROOT / spec["wrapper"]
