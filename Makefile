@@ -490,18 +490,19 @@ mutant-proofs:
 	done; \
 	exit $$failed
 
-# the proofs must refuse a mutant that changes res_d and a fit that reads y1
-# unresolved after SUMS
+# the proofs must refuse a mutant that changes res_d, a fit that reads y1
+# unresolved after SUMS, a lane 0 mixer whose high row takes the sample's low
+# half, and a lane 2 read_restart set by every write of the slot read
 mutant-proofs-bad:
 	@mkdir -p build/formal
-	@for proof in bad_port_flush_byte bad_fit_resolve; do \
+	@for proof in bad_port_flush_byte bad_fit_resolve bad_mixer_high_half bad_lane2_restart_any; do \
 	  if python3 formal/mutants/prove.py $$proof > build/formal/$$proof.log 2>&1; then \
 	    echo "the proof passed $$proof"; exit 1; \
 	  fi; \
 	  tail -n 1 build/formal/$$proof.log; \
 	  tail -n 1 build/formal/$$proof.log | grep -q "^NOT PROVED $$proof: \(counterexample\|the induction step fails\)" || exit 1; \
 	done
-	@echo "the proofs refused both bad inputs, as they must"
+	@echo "the proofs refused all four bad inputs, as they must"
 
 # the model's own test, and the committed cases must be what the generator writes
 model:
