@@ -440,12 +440,16 @@ instead. A run-time copy of the mutated module is placed beside the RTL
 module, fed the same inputs, and an assertion requires the two to agree
 wherever the rest of the design reads them. Every clock and reset is a signal
 of the prover, every register starts at zero, as in sign-off's own prover, and
-the RTL's own assertions are left out. A scope with one clock takes ``clk``
+the RTL's own assertions are left out. Arrays that yosys keeps as memories
+(the tracking's registered dumps ``lane_x``, ``lane_y`` and ``lane_phase``,
+the records' ``out_data`` and the ADC capture's ``entry_q``) start with any
+words, a wider start than zeros. A scope with one clock takes ``clk``
 from a source that changes at every step, so a reset or an input can still
 change in either phase of every cycle. The last line of each log in
 ``build/formal`` is PROVED or NOT PROVED, an undecided or timed-out proof is
-NOT PROVED, and the target fails unless all four are proved. It takes about
-six minutes on three threads, most of it in the two PDR runs.
+NOT PROVED, and the target fails unless all four are proved. It takes under
+two minutes on three threads (``make mutant-proofs THREADS=3``), most of it
+in the two proofs in the core.
 
 .. list-table::
    :header-rows: 1
@@ -480,8 +484,15 @@ six minutes on three threads, most of it in the two PDR runs.
        ``g_lane[0]``, its table pins tied to the real table. Lane outputs and
        table requests are compared in every cycle, the dumps where the
        tracking reads them (the cordic's ``fetch_at`` and ``post_at[5]``).
-       PDR, 300 s.
-     - NOT PROVED, undecided
+       k-induction to depth 4 (``mixer_high_reset.svh``): every register of
+       the shadow lane equals the real lane's but ``high``, the product,
+       ``upper_i``, ``carry_i`` and the four ``held_i``, which differ only in
+       turn after a reset with no edge, with the lane and the tracking as
+       the reset left them, and a dump apart only while the tracking is idle
+       and slot 3 of no burst in the pipeline can close before that slot;
+       the sequencer's bursts and the lane's pipeline carry a pair's slots
+       in order.
+     - PROVED
    * - 18, ``hrx_result_port.sv`` line 109, a flush sets ``in_record``
      - The mutant keeps ``in_record`` from a slot with the flush to the next
        slot without it. The records readers restart a cycle after the port's
@@ -504,18 +515,46 @@ six minutes on three threads, most of it in the two PDR runs.
        only for a valid burst.
      - ``lane2_read_restart``: ``hrx_core`` with a mutated lane 2 beside
        ``g_lane[2]``, table pins tied as for survivor 10, every lane output
-       and table request compared in every cycle. PDR, 300 s.
-     - NOT PROVED, undecided
+       and table request compared in every cycle. k-induction to depth 4
+       (``lane2_read_restart.svh``): every register of the shadow lane
+       equals the real lane's but ``read_restart``, ``step``, ``carry_2``
+       and ``step_sign_2``. Restart loads run only while the sequencer waits
+       in LOADING with ``init_done`` low, a burst comes only in RUNNING, so
+       no burst meets a restart write, and a step apart is never added into
+       ``phase_low`` nor its carry and sign into ``phase_high``.
+     - PROVED
 
 The module scopes hold for the chip because ``hrx_fit``, ``hrx_records`` and
 ``hrx_result_port`` are instantiated once, their inputs are left free, and
 what is compared is everything they pass on. The core scope stops at the
-pads, which only buffer. The results are those of ``make mutant-proofs`` on
-commit a3a2b0e: two proved, two undecided within 300 s. sby's PDR engine ends
-its log on ``DONE (TIMEOUT, rc=8)`` for both undecided proofs. Run again with
-``--seconds 2400`` each, beside run 19's sign-off, both ended the same way,
-PDR having reached frame 54 for survivor 10 and frame 15 for survivor 28. Sign-off's
-mutant check, which knows nothing of these proofs, still lists the four as
+pads, which only buffer; its pins, ``test_mode`` and ``scan_en`` among them,
+are free signals of the prover.
+
+The invariants of the two core proofs are assertions beside the comparison,
+so the induction proves them too; ``prove.py`` writes one assertion for each
+register of the lane that the mutant leaves alone (the table's wrapper is
+the real lane's, shared). One change to the copy helps the solver: the
+shadow lane's mixers form their partial products and their sum from the real
+lane's mixer registers (``sample_q``, the table value, ``low`` and ``high``,
+but survivor 10's own ``high``), where the mutant's copies are read. The
+proof asserts each of these equal to the shadow's own register, so in every
+state where the assertions hold the copy computes what the mutant computes;
+since both start alike and the proof shows the assertions hold in every
+state the copy reaches, the mutant reaches the same states and the result
+holds for it. Without the change the survivor 28 proof's induction step
+took yices about nine minutes; a trial with the mixer registers' equalities
+assumed in place of asserted took about 30 s, so nearly all of it went on
+showing two copies of the mixers' rows equal.
+
+The results are those of ``make mutant-proofs THREADS=3`` on commit 6603fa6:
+all four PROVED, in 109 s of wall time. sby's elapsed times were 11 s for
+``fit_y1_resolve``, 0 s for ``port_flush_in_record``, 93 s for
+``lane2_read_restart`` and 108 s for ``mixer_high_reset``, each ending on
+``successful proof by k-induction`` and ``DONE (PASS, rc=0)``. Before them,
+on commit a3a2b0e, the two core proofs were run under PDR and stayed
+undecided in 300 s, and in 2,400 s each beside run 19's sign-off (PDR at
+frame 54 for survivor 10 and frame 15 for survivor 28). Sign-off's mutant
+check, which knows nothing of these proofs, still lists the four as
 survivors.
 
 A first form of the survivor 10 proof compared the dumps whenever the
@@ -523,8 +562,8 @@ tracking's pick rested on lane 0, which it does between runs, and PDR reported
 a failing path there. sby could not write its trace, so the path was not
 seen. The comparison now follows the two reads of the dumps.
 
-``make mutant-proofs-bad`` runs two bad inputs and fails unless both are
-refused:
+``make mutant-proofs-bad`` runs four bad inputs and fails unless all are
+refused (61 s on commit 6603fa6):
 
 .. list-table::
    :header-rows: 1
@@ -537,6 +576,25 @@ refused:
    * - ``y1_resolve`` without the SUMS term, so y1 is read unresolved
      - NOT PROVED, the induction step fails. The base case cannot reach
        SLOPE_A in 14 cycles, so no counterexample is shown.
+   * - lane 0's in-phase ``high`` formed from the sample's low half, which
+       changes every sum the lane dumps
+     - NOT PROVED, the induction step fails, on the invariant that ``high``
+       differs only after a reset with no edge. From zeros the base case
+       reaches no burst within its depth, so no counterexample is shown.
+   * - lane 2's ``read_restart`` set by every write of the slot read, so a
+       slot read as the tracking writes its next increment adds it early
+     - NOT PROVED, the induction step fails, on the shadow's
+       ``read_restart`` never being set. No counterexample is shown, as
+       above.
+
+Both new bad inputs change the pins: the bench, built with Verilator on a
+copy of the RTL outside the repository with the one edit, fails on them. With
+the mixer's ``high`` from the sample's low half (every lane), the workload
+and quadrant runs fail on the records' words (workload record 0 word 4:
+0x0054038a for 0x0050e776). With ``read_restart`` set by every write in lane
+2 only (``LANE != 2 || inc_now_q``), the workload, long and late runs fail
+the same way (late record 4 word 4: 0x00511719 for 0x00511708). The same
+build with the RTL unchanged passes the workload and late runs.
 
 Open items
 ----------
@@ -556,17 +614,17 @@ Open items
 - The result port has no flow control at the pins, and records take 520 of at
   least 1,024 ``clk`` cycles, so neither record FIFO fills in operation and
   the drop flags can be reached only through the probe.
-- Two of the four surviving mutants stay open: the reset of lane 0's
-  upper mixer product (survivor 10) and lane 2's restart read (survivor 28).
-  The reasoning under Surviving mutants finds no pin that either one
-  changes, but their proofs in the core are undecided within 300 s, and
-  within 2,400 s, so
-  ``make mutant-proofs`` ends with NOT PROVED for them and fails. Survivors
-  9 and 18 are proved.
 - The proofs start from zeros, as sign-off's prover does, so states reached
   only from other power-up values of registers without reset are not
   covered. The y1 unit's resolve in the survivor 9 proof is written into the
   wrapper from the mutated line, not read from a mutated copy of the fit.
+  The shadow lane's mixers in the survivor 10 and 28 proofs read the real
+  mixers' registers that are asserted equal to their own (see Surviving
+  mutants).
+- The bad inputs of the two core proofs, like the fit's, are refused by a
+  failing induction step on an invariant written for the proved mutant, not
+  by a counterexample at a compared output: from zeros, a burst or a read of
+  a dump lies deeper than the base case goes.
 - The regmap run clears the sticky ``refused`` and ``trig_ignored``; the
   others are cleared in the overflow, late and stall runs.
 
