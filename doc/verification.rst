@@ -447,8 +447,8 @@ words, a wider start than zeros. A scope with one clock takes ``clk``
 from a source that changes at every step, so a reset or an input can still
 change in either phase of every cycle. The last line of each log in
 ``build/formal`` is PROVED or NOT PROVED, an undecided or timed-out proof is
-NOT PROVED, and the target fails unless all four are proved. It takes under
-two minutes on three threads (``make mutant-proofs THREADS=3``), most of it
+NOT PROVED, and the target fails unless all four are proved. It takes two to
+three minutes on three threads (``make mutant-proofs THREADS=3``), most of it
 in the two proofs in the core.
 
 .. list-table::
@@ -550,7 +550,11 @@ The results are those of ``make mutant-proofs THREADS=3`` on commit 6603fa6:
 all four PROVED, in 109 s of wall time. sby's elapsed times were 11 s for
 ``fit_y1_resolve``, 0 s for ``port_flush_in_record``, 93 s for
 ``lane2_read_restart`` and 108 s for ``mixer_high_reset``, each ending on
-``successful proof by k-induction`` and ``DONE (PASS, rc=0)``. Before them,
+``successful proof by k-induction`` and ``DONE (PASS, rc=0)``. Run again on
+commit 791062f, which changes only this plan, the same four PROVED in 156 s
+(14 s, 0 s, 135 s and 155 s), and ``make mutant-proofs-bad`` refused all
+four bad inputs in 75 s. The core proofs thus keep about half of the 300 s
+limit free. Before them,
 on commit a3a2b0e, the two core proofs were run under PDR and stayed
 undecided in 300 s, and in 2,400 s each beside run 19's sign-off (PDR at
 frame 54 for survivor 10 and frame 15 for survivor 28). Sign-off's mutant
