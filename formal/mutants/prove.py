@@ -227,12 +227,12 @@ MIXER_HIGH = {
     "modules": ["hrx_lane", "hrx_mixer"], "shadow": lane_shadow(0, "tracked"), "lane": 0,
     "apart": ["u_mixer_i.high", "u_mixer_i.product", "upper_i", "carry_i"]
              + [f"g_dump[{s}].g_used.held_i" for s in range(4)],
-    "invariants": "formal/mutants/mixer_high_reset.svh", "engine": "induction", "depth": 4}
+    "invariants": "formal/mutants/mixer_high_reset.svh", "depth": 4}
 
 LANE2_RESTART = {
     "modules": ["hrx_lane"], "shadow": lane_shadow(2, "exact"), "lane": 2,
     "apart": ["read_restart", "step", "carry_2", "step_sign_2"],
-    "invariants": "formal/mutants/lane2_read_restart.svh", "engine": "induction", "depth": 4}
+    "invariants": "formal/mutants/lane2_read_restart.svh", "depth": 4}
 
 MIXER_HIGH_LINES = ("rtl/hrx_mixer.sv",
                     "      low <= '0;\n      high <= '0;\n    end else begin\n"
@@ -241,11 +241,11 @@ MIXER_HIGH_LINES = ("rtl/hrx_mixer.sv",
 
 # Each mutant: its survivor number, the modules copied with its edits, the
 # wrapper (a file here, or hrx_core with a shadow instance added), and the
-# engine: k-induction to a depth, or property-directed reachability.
+# depth of its k-induction.
 MUTANTS = {
     "fit_y1_resolve": {
         "survivor": 9, "modules": [], "resolve": "fire && (state == PREPARE_SUM || 1'b1)",
-        "wrapper": "formal/mutants/fit_shadow.sv", "top": "fit_shadow", "engine": "induction", "depth": 28},
+        "wrapper": "formal/mutants/fit_shadow.sv", "top": "fit_shadow", "depth": 28},
     "mixer_high_reset": dict(
         MIXER_HIGH, survivor=10,
         edits=[LANE_PORTS, LANE_TABLE] + lane_mixer_edits(True) + [
@@ -254,7 +254,7 @@ MUTANTS = {
                                 "    high <= rows(value, sample_q[11:6], 1'b1);\n  end\n",)]),
     "port_flush_in_record": {
         "survivor": 18, "modules": ["hrx_result_port"], "edits": [PORT_FLUSH],
-        "wrapper": "formal/mutants/port_flush_shadow.sv", "top": "port_flush_shadow", "engine": "induction"},
+        "wrapper": "formal/mutants/port_flush_shadow.sv", "top": "port_flush_shadow"},
     "lane2_read_restart": dict(
         LANE2_RESTART, survivor=28,
         edits=[LANE_PORTS, LANE_TABLE] + lane_mixer_edits(False) + [
@@ -267,13 +267,13 @@ MUTANTS = {
     # writes its next increment adds that increment a pair early
     "bad_fit_resolve": {
         "survivor": None, "modules": [], "resolve": "fire && (state == PREPARE_SUM)",
-        "wrapper": "formal/mutants/fit_shadow.sv", "top": "fit_shadow", "engine": "induction", "depth": 28},
+        "wrapper": "formal/mutants/fit_shadow.sv", "top": "fit_shadow", "depth": 28},
     "bad_port_flush_byte": {
         "survivor": None, "modules": ["hrx_result_port"],
         "edits": [("rtl/hrx_result_port.sv",
                    "      if (flush) begin\n        in_record_next   = 1'b0;",
                    "      if (flush) begin\n        byte_next        = 8'd1;\n        in_record_next   = 1'b0;")],
-        "wrapper": "formal/mutants/port_flush_shadow.sv", "top": "port_flush_shadow", "engine": "induction"},
+        "wrapper": "formal/mutants/port_flush_shadow.sv", "top": "port_flush_shadow"},
     "bad_mixer_high_half": dict(
         MIXER_HIGH, survivor=None,
         edits=[LANE_PORTS, LANE_TABLE] + lane_mixer_edits(True) + [
@@ -361,13 +361,8 @@ def main():
 
     # Assertions of the RTL are left out, the wrapper's are proved. Every clock
     # and reset is a signal (multiclock), and every register starts at zero.
-    if spec["engine"] == "induction":
-        engine = "smtbmc yices"
-        options = f"mode prove\ndepth {spec.get('depth', DEPTH)}\nmulticlock on\n"
-    else:
-        engine = "abc pdr"
-        options = "mode prove\nmulticlock on\n"
-    job = (f"[options]\n{options}timeout {args.seconds}\n\n[engines]\n{engine}\n\n[script]\n"
+    options = f"mode prove\ndepth {spec.get('depth', DEPTH)}\nmulticlock on\n"
+    job = (f"[options]\n{options}timeout {args.seconds}\n\n[engines]\nsmtbmc yices\n\n[script]\n"
            f"read_verilog -sv -lib {HERE / 'macros.v'}\n"
            f"read_verilog -formal {HERE / 'clock.v'}\n"
            f"read_slang --top {top} -G MODES=6 -j 1 --single-unit --compat vcs --timescale 1ns/1ps "
