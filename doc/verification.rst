@@ -553,8 +553,9 @@ all four PROVED, in 109 s of wall time. sby's elapsed times were 11 s for
 ``successful proof by k-induction`` and ``DONE (PASS, rc=0)``. Run again on
 commit 791062f, which changes only this plan, the same four PROVED in 156 s
 (14 s, 0 s, 135 s and 155 s), and ``make mutant-proofs-bad`` refused all
-four bad inputs in 75 s. The core proofs thus keep about half of the 300 s
-limit free. Before them,
+four bad inputs in 75 s. On commit 0304eb0, which drops the unused PDR branch of
+the script, the four PROVED in 145 s and the four bad inputs were refused
+again. The core proofs thus keep about half of the 300 s limit free. Before them,
 on commit a3a2b0e, the two core proofs were run under PDR and stayed
 undecided in 300 s, and in 2,400 s each beside run 19's sign-off (PDR at
 frame 54 for survivor 10 and frame 15 for survivor 28). Sign-off's mutant
