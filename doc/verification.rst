@@ -546,16 +546,14 @@ took yices about nine minutes; a trial with the mixer registers' equalities
 assumed in place of asserted took about 30 s, so nearly all of it went on
 showing two copies of the mixers' rows equal.
 
-The results are those of ``make mutant-proofs THREADS=3`` on commit 6603fa6:
-all four PROVED, in 109 s of wall time. sby's elapsed times were 11 s for
-``fit_y1_resolve``, 0 s for ``port_flush_in_record``, 93 s for
-``lane2_read_restart`` and 108 s for ``mixer_high_reset``, each ending on
-``successful proof by k-induction`` and ``DONE (PASS, rc=0)``. Run again on
-commit 791062f, which changes only this plan, the same four PROVED in 156 s
-(14 s, 0 s, 135 s and 155 s), and ``make mutant-proofs-bad`` refused all
-four bad inputs in 75 s. On commit 0304eb0, which drops the unused PDR branch of
-the script, the four PROVED in 145 s and the four bad inputs were refused
-again. The core proofs thus keep about half of the 300 s limit free. Before them,
+The results are those of ``make mutant-proofs THREADS=3`` on commit 0304eb0:
+all four PROVED, in 145 s of wall time. sby's elapsed times were 15 s for
+``fit_y1_resolve``, 1 s for ``port_flush_in_record``, 128 s for
+``lane2_read_restart`` and 144 s for ``mixer_high_reset``, each ending on
+``successful proof by k-induction`` and ``DONE (PASS, rc=0)``. ``make
+mutant-proofs-bad`` then refused all four bad inputs. Earlier runs of the
+same proofs, before the script lost its unused PDR branch, took 109 s and
+156 s. The core proofs thus keep about half of the 300 s limit free. Before them,
 on commit a3a2b0e, the two core proofs were run under PDR and stayed
 undecided in 300 s, and in 2,400 s each beside run 19's sign-off (PDR at
 frame 54 for survivor 10 and frame 15 for survivor 28). Sign-off's mutant
@@ -568,7 +566,7 @@ a failing path there. sby could not write its trace, so the path was not
 seen. The comparison now follows the two reads of the dumps.
 
 ``make mutant-proofs-bad`` runs four bad inputs and fails unless all are
-refused (61 s on commit 6603fa6):
+refused (about 65 s on commit 0304eb0):
 
 .. list-table::
    :header-rows: 1
