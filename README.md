@@ -34,7 +34,7 @@ Release 1.1 is named below, and release 1.0 was commit 8402f07.
 | samples lost in the peak workload | 0 | 0 | bench, `+test=workload` |
 | interval close to NCO update | at most 512 cycles | 410 (at the pins, upper bound) | bench, `+test=workload` |
 | bench on RTL, synthesized and final netlists | all pass | 17 of 17 items; gatesim 24 of 24 | sign-off, run 19 |
-| mutants, all modules and control | 85% and 70% | both bars met (2 of 2 items); of the four survivors, two proved equivalent at the pins and two undecided (open) | sign-off, run 19; `make mutant-proofs` |
+| mutants, all modules and control | 85% and 70% | both bars met (2 of 2 items); the four survivors proved to change no pin | sign-off, run 19; `make mutant-proofs` on 0304eb0 |
 | coverage, lines and branches | 90% each | both bars met (3 of 3 items) | sign-off, run 19 |
 | logic cells | requirements: about 33,000; plan, corrected after trial synthesis: about 69,000 at `MODES` = 6 | 68,665 logic cells, 10,109 flip-flops | synthesis, run 11 (same RTL); sign-off size check, run 19 |
 | core utilization at floorplan | 56% | 56.18% (core 1,776 × 1,773 µm, die 2,507 µm) | `make check-floorplan`, run 16 (same floorplan) |
@@ -104,10 +104,6 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - The probe build's `hold_start` check fails: a FIFO write under the
   undelayed hold after a restart (design review R3-7). It needs an RTL change
   to the frozen design.
-- Two of the four mutants that survive sign-off's mutant check (the reset of
-  lane 0's upper mixer product and lane 2's restart read) are undecided by
-  `make mutant-proofs`; the other two are proved to change no pin
-  (`doc/verification.rst`, Surviving mutants).
 - The repair rounds before the mend stage count only a cell's master and
   place as a change, so a pin swap there would keep its old wires; no LVS has
   shown one, and the mend and electrical stages count pin connections too.
@@ -128,8 +124,9 @@ under its needs, so sign-off's copy of the project has them. Run 19 wrote
 or the sign-off command itself fails (its recipe exits with 1, which make
 reports as Error 1), and with 0 when every own check passes and sign-off gives
 PASS or OPEN. On run 19 it ended with 2, from `make clock-report`, `make probes` and
-sign-off's verdict. `make mutant-proofs` also fails, on its two undecided
-proofs. With these
+sign-off's verdict. `make mutant-proofs` failed then on two undecided
+proofs, and proves all four survivors since commit 0304eb0 (k-induction, 145 s
+on three threads; `doc/verification.rst`, Surviving mutants). With these
 misses the chip is not signed off.
 
 ## Release 1.1
@@ -159,10 +156,11 @@ with the IHP SG13G2 kit at `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the model's self-test, the builds at `MODES` = 8 and 10, the flow through placement, the floorplan check and its refusal of a damaged floorplan, `signoff run --early` on the placed database, the EM, signal-layer, lockup and open-net checks on their clean and damaged cases, and the mutant proofs' refusal of two bad inputs |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the model's self-test, the builds at `MODES` = 8 and 10, the flow through placement, the floorplan check and its refusal of a damaged floorplan, `signoff run --early` on the placed database, the EM, signal-layer, lockup and open-net checks on their clean and damaged cases, and the mutant proofs' refusal of four bad inputs |
 | `make gds` | every stage to `build/hrx_chip/6_final.gds` (on 14 threads by default; `THREADS` sets the count, and a run repeats exactly only at the same count) |
 | `make signoff` | the GDS and the grid run, then the whole sign-off run (`signoff run --record`, on `SIGNOFF_CORES` = 12) beside the project's own checks; `make -n signoff` runs it too, since the recipe calls make |
-| `make mutant-proofs` | the proofs that the mutants surviving sign-off's mutant check change no pin (about 6 minutes on 3 threads; `MUTANT_SECONDS` sets each proof's limit) |
+| `make mutant-proofs` | the proofs that the mutants surviving sign-off's mutant check change no pin (about 2.5 minutes on 3 threads; `MUTANT_SECONDS` sets each proof's limit) |
+| `make light-load-hold` | `spi_miso`'s hold at fast with 1 pF on the bus, on the final layout, and its refusal of a host that needs 2.5 ns of hold |
 | `make clock-levels`, `make clock-trial` | clock arrival by tree level at three stages; the clock changes on the routed design, tried out of the flow |
 | `make handoff` | LEF, Liberty by corner, netlist, SPEF and SDC of the final design; each corner's SPEF at sign-off's capacitance scaling, read back before its timing model, which fails if a loaded net has no parasitics |
 | `make check-handoff-bad` | the hand-off's refusal of a SPEF with 200 nets taken out (needs the final database) |
