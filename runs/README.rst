@@ -93,6 +93,10 @@ The records beside this file give the runs that decided something:
 - ``clock_eco_trial.rst``: the clock changes on the routed design that the
   analysis calls for, tried on run 18's mend database, with the clock report
   and setup and hold before and after.
+- ``clock_tree_trials.rst``: three changes to the tree stage on run 19's
+  placed design, judged at the tree stage and, for two of them, on the
+  routed design, with their patches (``clock_tree_trial_a.patch`` to
+  ``clock_tree_trial_c.patch``).
 
 ``hrx_chip_place.png`` is the placed die of run 10, written by ``make
 picture``; ``hrx_chip.png`` the routed die of run 19, by ``make

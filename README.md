@@ -100,7 +100,14 @@ Open, each listed in `signoff/pending` with its figure and cause:
   nets that cross the memory band two or three times and to the tree stage's
   clock wire estimate. The clock trial on the routed design (`make
   clock-trial`, out of the flow) took run 18's layout to 3.485 ns and
-  1.211 ns but left a 0.125 ns hold miss at fast.
+  1.211 ns but left a 0.125 ns hold miss at fast. Three trials of the tree
+  stage (`runs/clock_tree_trials.rst`, patches beside it, not in the flow)
+  moved the branch buffers past the memories and estimated the tree with the
+  routed clock wire's RC. The best reached 3.406 ns and 1.136 ns on the routed
+  design before repair, with the memory leads at 0.627 to 1.123 ns. A
+  register's own late and early arrivals lie 0.36 ns apart, so the limit
+  needs the routed late arrivals within about 0.24 ns, while the routed
+  ungated tree spreads over 0.77 ns.
 - The probe build's `hold_start` check fails: a FIFO write under the
   undelayed hold after a restart (design review R3-7). It needs an RTL change
   to the frozen design.
