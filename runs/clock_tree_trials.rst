@@ -88,7 +88,28 @@ once routed, and the widest sums tree's from 0.258 to 0.427 ns. By region,
 the ungated registers south of the memory band arrive about 0.1 ns later than
 estimated and those north of it about 0.05 ns earlier, with a region west of
 x 900 µm just below the band (y 900 to 1,200 µm) 0.3 ns later. The cause of
-that region was not traced to a tree level. The memory clock pins, which the
+that region was not traced to a tree level.
+
+``scripts/clock_levels.tcl`` on trial a's tree stage (placement estimate)
+and routed database traces the latest register, ``u_tracking.lane_x[0][75]``
+at (1,528, 1,470) µm just north of the band, which arrives 0.425 ns later
+than estimated. Three of its ungated tree nets cross the band and go round
+it on Metal4 and Metal5, with no TopMetal1:
+
+=============================== ============ ======== ======================
+net                             routed (µm)  HPWL     arrival at its load,
+                                                      tree stage / routed
+=============================== ============ ======== ======================
+``clknet_1_1_0_clk_core_regs``  1,833        889      1.389 / 1.471
+``clknet_7_79_0_clk_core_regs`` 1,515        478      2.620 / 2.721
+``clknet_8_158_0_clk_core_regs`` 1,632       482      2.766 / 3.142
+=============================== ============ ======== ======================
+
+So the branch buffer move cures the gated trees' crossings but not those of
+the ungated tree, whose level 7 and 8 branch points near the band drive
+loads on its other side. The earliest register, lane 2's
+``dump_phase_of[63]``, lies behind a compact phase tree north of the band
+whose nets are routed at their half perimeter. The memory clock pins, which the
 tree stage sets within 0.85 to 1.0 ns on its estimate, spread from 0.63 to
 1.25 ns once routed.
 
@@ -99,12 +120,12 @@ setup, hold and sign-off were not judged. The global route stage read setup
 What is left
 ------------
 
-With 0.36 ns of each register's arrival taken by the derates, the limit
+With 0.36 ns between each register's own late and early arrivals, the limit
 needs the routed late arrivals within about 0.24 ns. These trials show that
 neither the tree stage's estimate nor its leaf and branch structure gets
 there. The routed ungated tree loses the most, so the next tree needs the
-routed arrival by tree level of trial a (``make clock-levels`` on its
-databases) for the south half and the region below the band, the lanes'
+ungated tree's branch points kept off the far side of the band at every
+level, or its crossings routed on TopMetal1 ahead of the signal nets, the lanes'
 ``sums_clk`` registers kept on one side of the band or given a gate on each
 side, and the memory leads trimmed on the routed design rather than on the
 estimate.
@@ -132,6 +153,8 @@ On a checkout of 7fbe3e4 with run 19's ``3_place.odb`` copied into
       openroad -no_init -exit -threads 2 scripts/clock_report.tcl > cts_func_slow.log
     ODB=build/hrx_chip/4_cts.odb OUT=sources.txt openroad -no_init -exit scripts/clock_sources.tcl
     python3 scripts/clock_spread.py build/hrx_chip/clock/func_slow.log sources.txt
+    SINKS='u_core.u_tracking.lane_x[0][75]$_DFF_P_/CLK' ODB=build/hrx_chip/5_2_route.odb \
+      PARASITICS=build/hrx_chip/route_slow.spef openroad -no_init -exit -threads 4 scripts/clock_levels.tcl
 
 The tree stage took about 20 minutes on 4 threads, global route 20 to 33
 minutes and detailed route 82 minutes on 5 threads, with two trials side by
