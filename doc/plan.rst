@@ -620,6 +620,15 @@ latest branch is 0.77 ns later than at the tree stage, because four of its
 sub-tree nets cross the memory band two or three times. Run 19 reads 3.882 ns
 for the latest register on the same tree.
 
+With the branch buffers placed past the memories and the routed clock wire's
+resistance and capacitance in the estimate (clock tree stage trials, trial
+a), the latest register arrives at 3.042 ns at the tree stage and 3.406 ns
+once routed, and the skew is 0.728 and 1.136 ns. A register's own late and
+early arrivals lie 0.36 ns apart at these insertions, more than the 0.3 ns
+counted above, and three ungated tree nets that cross the band near the
+latest register take 0.43 ns more than estimated. The skew limit therefore
+needs the routed late arrivals within about 0.24 ns.
+
 A gated branch has its feed buffer, the gate (about 0.2 ns), two levels of
 its own tree and a split leaf. Its feed buffer hangs from the register tree
 at the point whose arrival leaves the branch slightly early, and delay cells
