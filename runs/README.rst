@@ -51,6 +51,8 @@ run netlist and flow                       stage     WNS (ns)  TNS (ns)   hold  
     electrical rounds, make signoff
 20  run 19's layout at e0dd16d (release  GDS       0.147     0          met      0          0     \-
     1.1), make signoff and --release
+21  run 19's layout at 48f2506 (release  GDS       0.147     0          met      0          0     \-
+    1.1), --release and own checks
 === ====================================== ========= ========= ========== ======== ========== ===== ============
 
 From run 11 on, the flow runs to the filled GDS. Timing at placement and
@@ -86,7 +88,8 @@ The records beside this file give the runs that decided something:
   checkout through every stage with no step by hand, its hand-off views and
   ``signoff run --release`` on release 1.0.
 - ``closure_run19.rst``: run 19, the electrical rounds after the mend rounds,
-  to a whole sign-off run, and ``signoff run --release`` on release 1.1.
+  to a whole sign-off run, and ``signoff run --release`` on release 1.1 at
+  e0dd16d (run 20) and at 48f2506 (run 21).
 - ``clock_tree_analysis_run18.rst``: run 18's clock arrival by tree level at
   the tree stage, after routing and on the final extraction, with the clock
   wire's layers and RC and the clock cells changed after the tree stage.

@@ -107,3 +107,33 @@ the same build and commit::
           among them; drc 3 of 3, lvs 25 of 25
     FAIL  sdc (29 of 31): load/shift and load/mbist, spi_miso's 9.7 pF
     SIGNOFF FAIL hrx_chip (not signed off): 30 passed; failed: sdc
+
+Run 21
+------
+
+Run 21 is the same layout again, at 48f2506, which adds the k-induction
+proofs of survivors 10 and 28, the light-load hold check of ``spi_miso`` and
+the clock tree stage trials, with the flow and configuration of e0dd16d. On
+run 19's build, ``signoff run --release -j 12`` gave::
+
+    PASS  30 checks, electrical (28 of 28), faults (1 of 1), record (19 of 19),
+          slack (60 of 60, setup +0.147 ns, hold +0.079 ns), drc 3 of 3, lvs 25 of 25
+    FAIL  sdc (29 of 31): load/shift and load/mbist, spi_miso's 9.7 pF
+    SIGNOFF FAIL hrx_chip (not signed off): 30 passed; failed: sdc
+
+The project's own checks were run by ``make -k`` with the final database and
+the grid copy held as built (``-o``), beside it:
+
+- ``make mutant-proofs``: all four survivors PROVED.
+- ``make light-load-hold``: +2.041 ns on the data path and +2.061 ns on the
+  enable at 1 pF and fast. The bad host (2.5 ns of hold) was refused.
+- ``make supply-em``, ``make ir-report``, ``make check-em-bad``, ``make
+  gl-sim`` (6 of 6), ``make check-lockups`` and ``make signal-layers``: as in
+  run 19.
+- ``make clock-report``: FAIL as in run 19. ``make probes``: the hold_start
+  run fails as in run 19.
+
+``make`` ended with status 2 from the clock report and the probes. ``make
+signoff`` itself was not run at this commit, so ``runs/signoff.csv`` stays
+run 19's.
+

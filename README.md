@@ -138,16 +138,18 @@ misses the chip is not signed off.
 
 ## Release 1.1
 
-Release 1.1 is commit e0dd16d: the RTL frozen at 6eb8dce, the flow and
-configuration of run 19 with the electrical rounds, and the open list above.
-Later commits change the README and the run records only. On run 19's layout,
-at that commit, `make signoff` (run 20) gave **SIGNOFF OPEN**: 29 checks
-passed and sdc was open on its two listed rows, with setup +0.147 ns and hold
-+0.079 ns. `make` ended with status 2, from the clock report, the probes and
-the mutant proofs. `signoff run --release` on the same build gave **SIGNOFF
-FAIL**: 30 checks passed, record (19 of 19) among them, and sdc failed on the
-two rows of `spi_miso`'s load in shift and mbist, which the release bars do
-not accept. Release 1.1 is therefore not signed off.
+Release 1.1 is commit 48f2506: the RTL frozen at 6eb8dce, the flow and
+configuration of run 19 with the electrical rounds, the mutant proofs of all
+four survivors, the light-load hold check and the open list above. Later
+commits change documents and run records only. On run 19's layout, at that
+commit (run 21), `signoff run --release` gave **SIGNOFF FAIL**: 30 checks
+passed, record (19 of 19) among them, with setup +0.147 ns and hold
++0.079 ns, and sdc failed on the two rows of `spi_miso`'s load in shift and
+mbist, which the release bars do not accept. The project's own checks passed
+there but for the clock report and the probes, so `make` ended with status
+2. `make signoff` was last run at e0dd16d (run 20), which has the same flow
+and layout, and gave **SIGNOFF OPEN** with 29 checks passed and sdc open on
+its two listed rows. Release 1.1 is therefore not signed off.
 
 Release 1.0 (8402f07) gave SIGNOFF FAIL under `signoff run --release` on
 run 18's build, on electrical and the planted supply EM fault, which run 19
