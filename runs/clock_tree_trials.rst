@@ -117,6 +117,14 @@ The repair, mend and electrical rounds were not run on either trial, so
 setup, hold and sign-off were not judged. The global route stage read setup
 +0.045 ns and hold +0.014 ns on its own estimate in trial a.
 
+Before the trials, run 19's tree stage database was routed globally with
+the clock nets held to Metal5 and TopMetal1, so that every vertical clock
+wire would take TopMetal1 over the memories. The router worked through its
+congestion iterations for over 30 minutes without an end, and a run with five
+iterations that accepts congestion ended with 3,414 overflows on TopMetal1,
+whose capacity is a ninth of Metal5's between the grid's straps. The clock
+layers stay Metal4 to TopMetal1.
+
 What is left
 ------------
 
