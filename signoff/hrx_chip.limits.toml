@@ -102,6 +102,12 @@ output_ns = [0.0, 18.0]
 against = "pin"
 load_ff = 9700
 
+# the same board in scan shift and MBIST, where the SPI is not timed
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift", "mbist"]
+load_ff = 9700
+
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_8"
