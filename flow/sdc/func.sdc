@@ -57,6 +57,14 @@ set_multicycle_path -hold 1 -from [get_ports spi_csn] -to $spi_clear_pins
 set_output_delay -clock spi_sck -max 22.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
+# spi_csn rising clears spi_miso_en, which releases spi_miso within the
+# interface manual's 18 ns. The timer does not pass a clear arc, so the 18 ns
+# are split at the driver of the register's clear: 9 ns up to it here, after
+# the port's 18 ns input delay, and 9 ns beyond it in make spi-release. -probe
+# keeps the recovery and removal paths through the driver.
+set spi_enable_clear [get_nets -of_objects [get_pins u_core.u_spi.spi_miso_en*/RESET_B]]
+set_max_delay -probe 27.0 -rise_from [get_ports spi_csn] -to [get_pins -of_objects $spi_enable_clear -filter "direction==output"]
+
 # result port against the res_clk pin
 set result_data [get_ports {res_d[*] res_frame}]
 set_output_delay -clock res_clk -max 12.0 $result_data
