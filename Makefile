@@ -49,7 +49,7 @@ run = mkdir -p $(LOGS) $(REPORTS) && start=$$(date +%s) && \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
   [ $$status -eq 0 ] || { tail -n 30 $(LOGS)/$(1).log; exit $$status; }
 
-.PHONY: light-load-hold light-load-hold-bad mutant-proofs mutant-proofs-bad clock-trial all synth floorplan pdn gpl scan place cts grt route eco mend electrical final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim clock-levels gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
+.PHONY: spi-release spi-release-bad light-load-hold light-load-hold-bad mutant-proofs mutant-proofs-bad clock-trial all synth floorplan pdn gpl scan place cts grt route eco mend electrical final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim clock-levels gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
 
 all: flow
 
@@ -284,8 +284,8 @@ picture-final: $(BUILD)/6_final.odb
 # command's whole run beside the project's own checks, which read the grid run
 # and the final database and write nothing that the command reads. A failing
 # check does not stop the others; the command's log is kept in the logs folder.
-OWN_CHECKS := check-em-bad grid-geometry supply-em ir-report clock-report light-load-hold gl-sim check-lockups signal-layers probes \
-  mutant-proofs
+OWN_CHECKS := check-em-bad grid-geometry supply-em ir-report clock-report light-load-hold spi-release gl-sim check-lockups \
+  signal-layers probes mutant-proofs
 SIGNOFF_CORES ?= 12
 
 # make -n runs this recipe too, sign-off's whole run included, since it calls
@@ -372,6 +372,22 @@ light-load-hold-bad:
 	fi
 	@grep -q "^FAIL spi_miso hold" build/light_load_hold_bad.log || { tail -n 5 build/light_load_hold_bad.log; exit 1; }
 	@echo "the light-load hold check refused a host hold of 2.5 ns, as it must"
+
+# spi_miso's release from the driver of spi_miso_en's clear, and a budget of
+# 1 ns, which the check must refuse
+spi-release: spi-release-bad
+	@mkdir -p $(REPORTS)
+	@set -o pipefail; ODB=$(GRID_RUN)/layout/final.odb SPEF=$(GRID_RUN)/parasitics/slow_1p08V_125C.spef THREADS=2 \
+	  $(OPENROAD) -threads 2 scripts/spi_release.tcl | tee $(REPORTS)/spi_release.rpt
+
+spi-release-bad:
+	@mkdir -p $(LOGS)
+	@if ODB=$(GRID_RUN)/layout/final.odb SPEF=$(GRID_RUN)/parasitics/slow_1p08V_125C.spef THREADS=2 BUDGET=1.0 \
+	  $(OPENROAD) -threads 2 scripts/spi_release.tcl > $(LOGS)/spi_release_bad.log 2>&1; then \
+	  echo "the release check passed a budget of 1 ns"; exit 1; \
+	fi
+	@grep -q "^FAIL spi_miso release" $(LOGS)/spi_release_bad.log || { tail -n 5 $(LOGS)/spi_release_bad.log; exit 1; }
+	@echo "the release check refused a budget of 1 ns, as it must"
 
 # clk arrival by tree level at the tree stage, after detailed routing and on
 # the sign-off extraction, for the final layout's outliers and each state's own
