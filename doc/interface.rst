@@ -177,6 +177,7 @@ timing at the pins                    value
 ``spi_miso`` board load               9.7 pF maximum, with the 0.25 pF of the pad's own pin
 ``spi_csn`` high between transactions 200 ns minimum
 ``spi_csn`` fall to first rising edge 40 ns minimum (``spi_sck`` low)
+``spi_miso`` disable time             high impedance 18 ns maximum after ``spi_csn`` rises
 ``spi_sck`` high and low time         20 ns minimum
 after a write word's last rising edge no rising edge of ``spi_sck`` for 40 ns, also with ``spi_csn`` high
 ===================================== ===============================================================
@@ -184,9 +185,18 @@ after a write word's last rising edge no rising edge of ``spi_sck`` for 40 ns, a
 The 18 ns hold up to the 9.7 pF load. A heavier bus slows ``spi_miso`` by
 about 0.17 ns a picofarad at slow (5.26 ns for the pad alone at 15 pF). The
 pad has no pull, so the board must pull ``spi_miso`` up to keep an idle bus
-from floating. The pad itself drives in 4.37 ns after its enable at 9.7 pF
-and releases the bus 2.04 to 3.07 ns after it, at any load. The path from
-``spi_csn`` to the pad's enable has no budget of its own.
+from floating.
+
+The chip drives ``spi_miso`` from the first rising edge of ``spi_sck`` in a
+transaction, at least 40 ns after ``spi_csn`` falls, and the pin is valid
+18 ns after that edge as for every bit. ``spi_csn`` rising releases the bus
+by itself, without an edge of ``spi_sck``. The disable time takes the 18 ns
+that the requirements give the SPI each way, as the valid time does, and is
+shorter than the 20 ns high and low time of ``spi_sck``. A host that shares
+``spi_miso`` with other devices must not let another device drive it until
+18 ns after ``spi_csn`` rises. The chip's own next transaction comes at
+least 200 ns later. The pad itself drives 4.37 ns after its enable at 9.7 pF
+and releases the bus 2.04 to 3.07 ns after the enable falls, at any load.
 
 The last bit of a write word is held only in the flop that takes
 ``spi_mosi``, until the next rising edge of ``spi_sck``. The request crosses
