@@ -405,10 +405,16 @@ with OpenSTA at slow (input slew 0.1 ns) and at fast.
        4.37 ns at 9.7 pF and releases in 2.04 to 3.07 ns, whatever the
        load, and a host sharing the bus needs both.
      - minor
-     - The pad's figures are given in the interface manual. The path from
-       ``spi_csn`` through the slave to the pad's enable has no budget of
-       its own, an open item.
-     - not covered
+     - The interface manual (SPI) gives a disable time of 18 ns from
+       ``spi_csn`` rising to high impedance, and the enable is timed as
+       every bit of ``spi_miso``. The timer does not pass the clear arc of
+       ``spi_miso_en``, so the constraints split the 18 ns at the driver of
+       that clear. Sign-off bounds the first 9 ns, and ``make spi-release``
+       times the clear arc, the enable net and the pad's release at slow
+       on the final layout's own extraction against the other 9 ns. On run
+       19 the two parts take 1.717 and 4.371 ns at slow, and a budget of
+       1 ns is refused.
+     - sign-off maximum delay in func and mbist, release check at slow
    * - R5-5
      - Hold is judged with 9.7 pF at every corner, which is optimistic. At
        fast the pad's least delay is 1.56 ns at 9.7 pF and 0.90 ns at 1 pF.

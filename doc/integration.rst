@@ -296,6 +296,7 @@ port                             reference                           min (ns) ma
 ``spi_miso``                     rising edge of ``spi_sck``          0.0      22.0     output delay. The data is valid 18 ns after
                                                                                        the launching edge and stays until the next
                                                                                        rising edge, where the host samples it.
+``spi_miso`` release             rising edge of ``spi_csn``          \-       18.0     disable time, to high impedance
 ``res_d[7:0]``, ``res_frame``    rising edge of ``res_clk`` at its   0.0      12.0     output delay. The receiver and the board may
                                  pin                                                   need up to 12 ns of setup and no hold.
 ``mbist_done``, ``mbist_fail``   their ``clk`` register              \-       20.0     levels, bounded from the register to the pin
@@ -307,6 +308,32 @@ The result port changes ``res_d`` and ``res_frame`` three ``clk`` cycles
 after it, both through the same 16 mA pad type. The plan estimates about 1 ns
 of setup margin on ``spi_mosi`` and ``spi_csn`` at the slow corner, so the
 18 ns has to include every board delay between ``spi_sck`` and the data.
+
+The release runs through the asynchronous clear of ``spi_miso_en``, and the
+timer does not pass a clear arc. The constraints therefore split the 18 ns at
+the driver of that clear. A maximum delay of 27 ns from ``spi_csn`` rising to
+the driver, which counts the port's 18 ns input delay, leaves 9 ns to the
+driver, and sign-off times it in func and mbist at every corner. The delay is
+set with ``-probe``, so the recovery and removal checks through the driver
+are kept, and OpenSTA warns that the driver is not a valid endpoint
+(STA-1551) and times it as an internal one. The other 9 ns, from the driver
+through the clear arc, the enable net and the pad's release to the pin at
+high impedance, are timed by ``make spi-release`` at slow on the final
+layout's own extraction, with the timer's clear arcs enabled.
+
+===================================== ================== ======== =============== =========
+part of the release                   timed by           budget   run 19, slow    typ, fast
+===================================== ================== ======== =============== =========
+``spi_csn`` to the clear's driver     sign-off           9 ns     1.717 ns        1.027 ns,
+                                                                                  0.651 ns
+driver to ``spi_miso`` released       make spi-release   9 ns     4.371 ns        not timed
+whole                                                    18 ns    6.088 ns
+===================================== ================== ======== =============== =========
+
+The first part's figures are OpenSTA's, with the same constraints, on
+sign-off's extraction of run 19's layout. In sign-off's own timing the driver
+is an endpoint where ``rst_n``'s 7.4 ns bound also ends, with 4.233 ns of
+slack at slow, so sign-off reports that bound there rather than the release.
 
 ``trig`` is sampled on ``clk`` through a two-flop synchronizer. The interface
 manual gives no minimum pulse width for it, and a level that lasts less than
@@ -325,6 +352,7 @@ timing at the pins                    value
 ``spi_miso``                          valid from 18 ns after a rising edge until the next rising edge
 ``spi_csn`` high between transactions 200 ns minimum
 ``spi_csn`` fall to first rising edge 40 ns minimum (``spi_sck`` low)
+``spi_miso`` disable time             high impedance 18 ns maximum after ``spi_csn`` rises
 ``spi_sck`` high and low time         20 ns minimum
 after a write word's last rising edge no rising edge of ``spi_sck`` for 40 ns, also with ``spi_csn`` high
 ===================================== ===============================================================
@@ -476,13 +504,8 @@ The chip is not signed off. These items are open in run 19:
   slow corner, against 3.5 ns and 0.6 ns, and seven memory clock pins lead
   the registers by 0.682 to 0.843 ns, below the 0.85 to 1.0 ns window.
   Setup and hold are met with this tree in every mode and corner.
-- The limits give ``spi_miso`` its 9.7 pF board load in func only, and the
-  shift and mbist constraints, which carry the same 9.7 pF, are read as
-  looser than the limits.
 - The probe build finds a FIFO write under the undelayed hold after a
   restart (design review, R3-7).
-- The path from ``spi_csn`` to the enable of the ``spi_miso`` pad has no
-  budget of its own (design review, R5-4).
 - Scan capture is neither timed nor simulated on the netlist, the minimum
   pulse width of ``trig`` is not specified, and no order of the supplies at
   power-up is specified.
