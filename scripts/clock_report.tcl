@@ -161,6 +161,22 @@ proc measure {mode corner} {
   }
   puts "missing $missing"
   puts "shared $shared"
+
+  # the same late arrivals without the derates, for the tree's own spread
+  unset_timing_derate
+  foreach pin $clock_pins {
+    set names [lmap clock_object [get_property $pin clocks] {get_name $clock_object}]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$clock ni $names || [lsearch -exact $memories $master] >= 0} {
+      continue
+    }
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {![number $rise] || ![number $fall]} {
+      continue
+    }
+    puts "plain [get_full_name $pin] [expr {$rise > $fall ? $rise - $source_fall : $rise - $source_rise}]"
+  }
   exit 0
 }
 
@@ -183,6 +199,7 @@ foreach entry $modes {
     unset ::env(MODE) ::env(CORNER)
 
     set registers {}
+    set plain_registers {}
     set early_registers {}
     set macros {}
     set missing ""
@@ -197,6 +214,9 @@ foreach entry $modes {
         }
         macro {
           lappend macros [lrange $line 1 4]
+        }
+        plain {
+          lappend plain_registers [lindex $line 2]
         }
         missing {
           set missing [lindex $line 1]
@@ -229,6 +249,11 @@ foreach entry $modes {
       continue
     }
 
+    if {[llength $plain_registers] != [llength $registers]} {
+      lappend failures "$mode $corner: [llength $plain_registers] of [llength $registers] register arrivals without derates"
+      continue
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$plain_registers] - [tcl::mathfunc::min {*}$plain_registers]}]
     set late_max [tcl::mathfunc::max {*}$registers]
     set early_min [tcl::mathfunc::min {*}$early_registers]
     set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
@@ -269,13 +294,14 @@ foreach entry $modes {
     } else {
       set offset_text [format "%.3f to %.3f" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     }
-    lappend rows [format "  %-6s %-5s %7d %8.3f %8.3f %8.3f %7.3f  %3d  %s" $mode $corner [llength $registers] \
-      $late_max $mean $early_min $skew [llength $macros] $offset_text]
+    lappend rows [format "  %-6s %-5s %7d %8.3f %8.3f %8.3f %7.3f %9.3f  %3d  %s" $mode $corner [llength $registers] \
+      $late_max $mean $early_min $skew $spread [llength $macros] $offset_text]
   }
 }
 
 puts "clock $clock from its pad to every register clock pin; SRAM clock pins apart, as their lead on the registers' mean"
-puts [format "  %-6s %-5s %7s %8s %8s %8s %7s  %3s  %s" mode corner pins "max ns" "mean ns" "min ns" "skew ns" srams "lead ns"]
+puts "skew is the latest late less the earliest early arrival, derates included; spread is the latest less the earliest late arrival without derates"
+puts [format "  %-6s %-5s %7s %8s %8s %8s %7s %9s  %3s  %s" mode corner pins "max ns" "mean ns" "min ns" "skew ns" "spread ns" srams "lead ns"]
 foreach row $rows {
   puts $row
 }
