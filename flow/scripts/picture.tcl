@@ -14,4 +14,12 @@ if {[info exists ::env(LAYERS)]} {
 foreach layer $layers {
   gui::set_display_controls "Layers/$layer" visible true
 }
+# clock nets alone, over the memories and the pads
+if {[info exists ::env(CLOCK_ONLY)]} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Layers/TopMetal2" visible false
+}
 save_image -area [list 0 0 $width $height] -width 800 $::env(IMAGE)
