@@ -478,7 +478,11 @@ south edge    FS            north       FIFO_SUM, clock entry gap, FIFO_DET     
 The two middle rows are placed back to back against the east side of the core
 and form the middle strip. At the west end of the strip they leave a gap of
 about 350 µm, opposite the ADC pads. The south row leaves up to 194 µm between
-the FIFOs at the centre line of the core for the clock trunk.
+the FIFOs at the centre line of the core for the clock trunk. The 40 µm gap
+between SNAP_M and SNAP_R, with no macro above it in the upper row, lies over
+the ``clk`` pad and is the one channel through which clock nets cross the
+middle strip (Clock tree). The tree stage finds it from the macros' places and
+stops if no channel of 30 µm is left.
 
 ============== ==============================================================================
 place          units
@@ -550,8 +554,13 @@ SPI requests and answers       ``spi_sck`` and ``clk`` toggle handshake, with co
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` trunk runs north from the pad through the gap between FIFO_SUM
-and FIFO_DET to the first buffer level, at double width and double spacing.
+The memory band, the two middle rows of macros, blocks Metal1 to Metal4 across
+most of the core's width at its middle height, and Metal4 is the only vertical
+clock layer below TopMetal1. The tree is therefore built as two halves, one
+on each side of the band, and the band is its top split line. Only the trunk
+and one net of each gated tree that has registers on both sides cross it,
+through the channel between SNAP_M and SNAP_R (x 1,187 to 1,227 µm), which
+lies over the ``clk`` pad and has no macro in the upper row above it.
 
 ============================================ =================================
 target                                       value at the slow corner
@@ -565,98 +574,77 @@ macro clock pins                             own branch, 0.85 to 1.0 ns early
 The project's clock script measures insertion and skew and reports the macro
 clock pins' offset separately, because those pins are excluded from the skew.
 Skew is taken as the latest late arrival less the earliest early arrival,
-with the mode's on-chip variation derates, so a tree of 3 ns spends about
-0.3 ns of the 0.6 ns on variation alone.
+with the mode's on-chip variation derates, so the derates take about 12% of
+the insertion (0.32 ns at 2.7 ns) before any real spread. The report also
+gives the spread of the late arrivals without derates.
 
-The insertion budget below is the clock-tree stage's estimate at the slow
-corner, with parasitics from placement. Routing added 0.2 to 1.1 ns to the
-earlier tree of run 13, so about 0.3 ns is kept in hand.
+The trunk runs north from the pad at double width and double spacing, with a
+repeater at the core edge and one 450 µm on, to the channel's south mouth. Its
+last net feeds three buffers there: the roots of the two halves, one at each
+mouth of the channel, and the root of the early tree.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
+Each half is a tree of ``sg13g2_buf_16`` of equal depth to every register,
+with at most eight loads a buffer. Its registers are cut into a few groups of
+equal count along the longer side of their box, each group behind a buffer at
+its centre, level by level: four levels below the root for the 4,654 registers
+north of the band and the 3,912 south of it, with five to six loads a buffer.
+The tree builder's binary H-tree, which served up to run 19, took eleven
+buffers below the root at 0.12 to 0.19 ns each. The sub-trees below one net
+then come out apart, because groups cut by count lie at unequal distances
+from their parent, so each net, from those above the leaves upwards, brings
+its earlier sub-trees to its latest by ``sg13g2_buf_2`` (about 0.12 ns) and
+``sg13g2_dlygate4sd1_1`` cells (about 0.45 ns) at their buffers.
 
-   * - stage
-     - delay (ns)
-     - arrival (ns)
-   * - ``clk`` pad (``sg13g2_IOPadIn``) into one buffer
-     - 0.30
-     - 0.30
-   * - trunk, two repeaters 450 µm apart at double width and spacing, to
-       the register tree's root
-     - 0.37
-     - 0.67
-   * - root buffer
-     - 0.29
-     - 0.96
-   * - H-tree, 8 levels of ``sg13g2_buf_16`` at up to 450 µm, about 0.13 ns
-       a level, and one or two repeaters on levels 3 and 4
-     - 1.7
-     - 2.7
-   * - leaf buffer to the register
-     - 0.13 to 0.25
-     - 2.8 to 3.0
+Each clock gate, clock mux and the ADC clock inverter drives one buffer beside
+it. A gated tree or test clock whose registers lie on both sides of the band,
+as do the twelve ``sums_clk`` trees, has a buffer for each side at the
+channel's mouths, and each side is a tree of the same kind. The two sides, and
+the two halves, are brought to the same mean by delay cells at the earlier
+side's buffer.
 
-The clock tree analysis of run 18 measured the same stages on the final
-extraction at slow, along the path of the latest register (lane 2's
-``dump_q_of[8]``, behind a gated ``sums_clk`` tree) and at the mean:
+The memories lead the registers, and a gated tree is deeper than the
+registers' own below where it would hang, so every memory, gate and clock mux
+test input gets a ``sg13g2_buf_16`` on the early tree, whose root sits beside
+the halves' roots. The halves are then delayed at their roots, behind a
+buffer that drives their first level, until every memory leads them by
+1.05 ns and no gated tree, nor in test mode a clock mux's tree, comes later
+than they do. Delay cells at each memory and at each gate's clock pin then
+trim it to its target: a memory to a lead of at most 0.96 ns, a gated tree to
+the registers' mean.
 
-=================================== ============= ============= ==================
-stage                               estimate (ns) tree stage    final extraction
-                                                  (ns)          (ns)
-=================================== ============= ============= ==================
-first trunk repeater                0.30          0.145         0.136
-root buffer                         0.67          0.647         0.546
-first H-tree buffer                 0.96          0.887         0.762
-gate of the latest branch           \-            1.638         1.681
-leaf buffer of the latest register  \-            2.919         3.630
-registers' mean                     2.8 to 3.0    2.874         2.877
-latest register                     3.0           3.101         3.867
-=================================== ============= ============= ==================
+The insertion budget is set on the tree stage's estimate at the slow corner,
+with parasitics from placement and the routed clock wire's resistance and
+capacitance (0.8 Ω and 0.2 fF a micrometre). The measured column is the tree
+that the stage builds (tree E of the clock tree design record), on run 19's
+placement, along the path of a register at the mean
+(``u_fit.u_mac_y0.shifted[18]``, south half).
 
-The trunk and the upper tree come out faster than estimated, because the
-estimate's clock wire resistance is three to eight times the routed one. The
-latest branch is 0.77 ns later than at the tree stage, because four of its
-sub-tree nets cross the memory band two or three times. Run 19 reads 3.882 ns
-for the latest register on the same tree.
+=============================================== =========== ==========================
+stage                                           estimate    tree E, tree stage
+                                                (ns)        (ns, arrival at output)
+=============================================== =========== ==========================
+``clk`` pad (``sg13g2_IOPadIn``)                0.15        0.144
+trunk, two repeaters                            0.35        0.492
+side delay of the earlier half, two             0 to 0.3    0.821
+``sg13g2_buf_8``
+half's root at the channel's mouth              0.1 to 0.2  0.930
+root delay, two ``dlygate4sd1_1`` and two       0.5 to 0.9  1.615
+``buf_2``
+buffer that drives level 1                      0.15        1.772
+balance cell above level 1                      0 to 0.45   2.192
+four levels of ``sg13g2_buf_16``, the last      0.7         2.842
+one the leaf
+registers' mean                                 2.6 to 2.9  2.838
+=============================================== =========== ==========================
 
-With the branch buffers placed past the memories and the routed clock wire's
-resistance and capacitance in the estimate (clock tree stage trials, trial
-a), the latest register arrives at 3.042 ns at the tree stage and 3.406 ns
-once routed, and the skew is 0.728 and 1.136 ns. A register's own late and
-early arrivals lie 0.36 ns apart at these insertions, more than the 0.3 ns
-counted above, and three ungated tree nets that cross the band near the
-latest register take 0.43 ns more than estimated. The skew limit therefore
-needs the routed late arrivals within about 0.24 ns.
+A register's own late and early arrivals lie 0.31 to 0.38 ns apart at this
+insertion on the estimate, and 0.26 to 0.33 ns once routed (tree C), so the
+skew limit leaves about 0.3 ns for the spread of the late arrivals. The figures of each tree that was judged, at the tree stage, at
+global route and once routed, are in the clock tree design record.
 
-A gated branch has its feed buffer, the gate (about 0.2 ns), two levels of
-its own tree and a split leaf. Its feed buffer hangs from the register tree
-at the point whose arrival leaves the branch slightly early, and delay cells
-at the gate's clock pin trim it to the registers' mean. The memories and the
-clock muxes' test inputs are fed the same way.
-
-The clock-tree stage builds the tree in these steps, with parasitics
-estimated from placement:
-
-- The tree builder makes the register tree with ``sg13g2_buf_16`` every
-  450 µm and a buffer at every branch point, so that no buffer drives more
-  than 8 loads.
-- A buffer at the core edge beside the pad and repeaters every 450 µm carry
-  the trunk to the root. The trunk nets and the first level take a rule of
-  double width and spacing (``create_ndr``).
-- Each clock gate and each test clock mux moves beside the root of the tree
-  that it drives. Gated leaves whose slew exceeds 0.1 ns are split in two.
-- Each memory clock pin, gate and mux test input gets a ``sg13g2_buf_16`` fed
-  from the register tree's point that is early by the least. The memories aim
-  at a lead of 1.25 ns, since delay cells can only take a lead back.
-- After legalizing, a memory that leads by more than 0.96 ns gets
-  ``sg13g2_dlygate4sd1_1`` cells (about 0.3 ns) and then ``sg13g2_buf_2``
-  cells (about 0.1 ns) until it is within the window, and the registers
-  behind each gate, and in test mode behind each clock mux, are brought to
-  the mean by the same cells.
-- After routing, the repair on the routed design measures the memories' lead
-  again on the extracted parasitics and adds delay cells to any that lead by
-  more than 1.0 ns.
+After routing, the repair on the routed design measures the memories' lead
+again on the extracted parasitics and adds delay cells to any that lead by
+more than 1.0 ns.
 
 The window is placed by the slow corner. The fast corner's offset follows from
 the same cells.

@@ -89,3 +89,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digit
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 >> $::env(REPORTS)/grt_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/grt_electrical.rpt
 report_design_area > $::env(REPORTS)/grt_area.rpt
+
+# the global route's own parasitics, on which the clock tree is judged before
+# detailed routing
+estimate_parasitics -global_routing -spef_file [file rootname $::env(ODB)].spef

@@ -1,15 +1,11 @@
-# IHP's Liberty limits fanout to 8, clock nets included
-set cluster_size 8
-set cluster_diameter 60
-set max_clock_fanout 8
+# The platform's clock wire is an average over the signal layers. Routed clock
+# nets showed a third of its resistance and up to 80% more capacitance, mostly
+# coupling, in the slow extraction (0.72 to 1.34 ohm and 0.14 to 0.26 fF per um).
+set clock_wire_rc {-resistance 8.0e-04 -capacitance 2.0e-04}
 
-# One sg13g2_buf_16 drives a whole H-tree segment of up to 430 um on Metal4 and
-# Metal5. At 120 um the upper levels took three buffers each, 17 in series.
-# Every branch point keeps its buffer, since without one the buffer above
-# drives all sixteen of the eighth level's and the tree is less balanced.
-set buffer_distance 450
-set branch_buffer_distance 20
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# IHP's Liberty limits fanout to 8, clock nets included
+set max_clock_fanout 8
+set tree_buffer sg13g2_buf_16
 set root_buffer sg13g2_buf_16
 
 # trunk repeaters from the core edge beside the pad, one a segment
@@ -25,13 +21,22 @@ set trunk_rule {
   -spacing {Metal4:TopMetal1 *2}
 }
 
-# Gates, muxes and memories are fed from the tree point that is early by the
-# least, counting their own buffer and 0.3 ns per mm of wire from it, aiming
-# this far ahead of their target.
-set register_tree_root clk_core_regs
+# The tree's halves meet the trunk in a channel across the memory band at
+# least this wide, at buffers this far beyond the band's edges, outside the
+# memories' 40 um halo.
+set channel_width 30.0
+set mouth_offset 50.0
+set side_buffer sg13g2_buf_16
+set feed_buffer sg13g2_buf_16
+set root_delay_cells {sg13g2_dlygate4sd1_1 0.33 sg13g2_buf_2 0.1}
+set balance_delay_cells {sg13g2_dlygate4sd1_1 0.45 sg13g2_buf_2 0.12}
+set min_side_sinks 8
+set side_delay_cells {sg13g2_dlygate4sd1_1 0.45 sg13g2_buf_8 0.08}
+
+# Gates, muxes and memories hang from the early tree, each behind a buffer of
+# its own, and the registers' roots are delayed until every gated tree comes
+# this far ahead of them.
 set tap_buffer sg13g2_buf_16
-set tap_buffer_delay 0.1
-set tap_wire_delay 0.0003
 set branch_lead_aim 0.06
 
 # gated leaves slower than this at slow, placement estimate, are split
@@ -44,9 +49,9 @@ set leaf_buffer sg13g2_buf_8
 set memory_lead_max 1.0
 set memory_lead_trim 0.96
 
-# Memories aim 0.25 ns further ahead, since delay cells can only take a lead
-# back, and legalizing made three of them up to 0.25 ns late.
-set memory_lead_aim 1.25
+# Memories aim a little further ahead, since delay cells can only take a
+# lead back.
+set memory_lead_aim 1.05
 set memory_delay_cells {sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_2 0.0}
 
 # Registers behind a clock gate, and in test mode those behind the clock
