@@ -100,6 +100,10 @@ The records beside this file give the runs that decided something:
   placed design, judged at the tree stage and, for two of them, on the
   routed design, with their patches (``clock_tree_trial_a.patch`` to
   ``clock_tree_trial_c.patch``).
+- ``clock_tree_design.rst``: the tree designed with the band as its top
+  split, grouped trees of equal depth, balancing, an early tree for the
+  memories and gates and a root delay, five trees judged on run 19's placed
+  design at the tree stage and at global route, and one of them routed.
 
 ``hrx_chip_place.png`` is the placed die of run 10, written by ``make
 picture``; ``hrx_chip.png`` the routed die of run 19, by ``make
