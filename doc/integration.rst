@@ -503,7 +503,11 @@ The chip is not signed off. These items are open in run 19:
 - Clock insertion is 3.882 ns and skew 1.605 ns from the ``clk`` pad at the
   slow corner, against 3.5 ns and 0.6 ns, and seven memory clock pins lead
   the registers by 0.682 to 0.843 ns, below the 0.85 to 1.0 ns window.
-  Setup and hold are met with this tree in every mode and corner.
+  Setup and hold are met with this tree in every mode and corner. The
+  flow's tree stage now builds the tree of the design plan (Clock tree),
+  split at the memory band, which reached 2.689 ns and 0.747 ns once routed
+  before repair (clock tree design record, tree C). No whole run has been
+  made with it, so the figures of these notes are still run 19's.
 - The probe build finds a FIFO write under the undelayed hold after a
   restart (design review, R3-7).
 - Scan capture is neither timed nor simulated on the netlist, the minimum

@@ -639,8 +639,9 @@ registers' mean                                 2.6 to 2.9  2.838
 
 A register's own late and early arrivals lie 0.31 to 0.38 ns apart at this
 insertion on the estimate, and 0.26 to 0.33 ns once routed (tree C), so the
-skew limit leaves about 0.3 ns for the spread of the late arrivals. The figures of each tree that was judged, at the tree stage, at
-global route and once routed, are in the clock tree design record.
+skew limit leaves about 0.3 ns for the spread of the late arrivals. The
+figures of each tree that was judged, at the tree stage, at global route and
+once routed, are in the clock tree design record.
 
 After routing, the repair on the routed design measures the memories' lead
 again on the extracted parasitics and adds delay cells to any that lead by

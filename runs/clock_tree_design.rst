@@ -83,8 +83,17 @@ tree   func slow                            func  shift   memory lead,
 A      2.720 3.747  2.083    1.665 0.440    0.732 1.665   0.657-0.891
 C      2.308 2.551  1.806    0.745 0.361    0.300 1.299   0.761-0.894
 D      2.512 2.858  2.037    0.821 0.183    0.606 1.320   0.835-0.979
-E      TBD
+E      2.508 2.783  2.025    0.758 0.173    0.407 1.103   0.859-0.953
 ====== ===== ====== ======== ===== ======== ===== ======= =============
+
+Tree E, the committed stage, is carried into the flow. At global route it
+meets the insertion limit with 0.7 ns to spare, the skew limit at fast in func
+and shift (0.407 and 0.521 ns), and the memory lead window at slow for every
+memory, and it has the smallest ungated spread (0.173 ns). Its skew at slow
+in func, 0.758 ns, comes from the gated ``sums_clk`` tree of lane 0's
+``g_dump[3]``, which spreads over 0.266 ns and ends 0.19 ns after the
+ungated registers' latest. Its global route read setup +0.259 ns and hold
++0.034 ns, with no overflow.
 
 Tree C's routed clock nets alone are drawn in ``clock_tree_c_routed.png``
 (``make picture-final``'s clock view on that database): the trunk and the
@@ -148,16 +157,19 @@ route to 0.484 ns for this reason. Tree D balances a second time after
 legalization, which brought the ungated spread at global route to 0.183 ns,
 but its second pass also balanced the early tree and so delayed the gates
 and memories that it feeds, and the gated registers of lane 2 came out
-latest (2.858 ns). Tree E leaves the early tree out of the balancing.
+latest (2.858 ns). Tree E leaves the early tree out of the balancing, which
+put the lane 2 trees back and every memory lead inside its window at global
+route.
 
 What is left
 ------------
 
-None of the trees meets the 0.6 ns skew at slow in func on its own parasitics,
-and no tree meets it in shift, where the ADC and SPI domain registers behind
-the clock muxes arrive up to 0.8 ns after the registers' mean (tree C at
-global route: the twelve registers behind the ADC clock inverter at up to
-3.105 ns, which tree D's stage shortens by 0.3 ns at the tree stage). The gated ``sums_clk``
+None of the trees meets the 0.6 ns skew at slow on its own parasitics, in
+func or in shift. In shift the ADC and SPI domain registers behind the clock
+muxes arrive up to 0.6 ns after the registers' mean (tree E at global route:
+the twelve registers behind the ADC clock inverter at up to 3.117 ns). Tree
+E was not routed: its figure at global route stands for the routed one by
+tree C's comparison. The gated ``sums_clk``
 trees spread 0.16 to 0.3 ns inside themselves, between their two sides of
 the band, and the balancing decides on the placement estimate, which routing
 moves by up to 0.36 ns on a branch. The remaining steps are a balancing stage
@@ -167,7 +179,8 @@ the mean in shift.
 
 Setup and hold were judged only by the stages' own reports: tree C read
 +0.114 and +0.022 ns after the tree stage's repair and +0.283 and +0.024 ns
-at global route, tree D +0.149 and +0.026 ns, and +0.125 and +0.026 ns. The
+at global route, tree D +0.149 and +0.026 ns, and +0.125 and +0.026 ns, and
+tree E +0.259 and +0.034 ns at global route. The
 repair, mend and electrical rounds, sign-off and the own checks were not run
 on any of these trees.
 

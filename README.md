@@ -44,6 +44,7 @@ Release 1.1 is named below, and release 1.0 was commit 8402f07.
 | slew, capacitance and fanout | Liberty's limits; `spi_miso` at its 9.7 pF board load | met at every mode and corner | sign-off, run 19 |
 | clock slew at typical | 150 ps | met | sign-off, run 19 |
 | `spi_miso` hold at fast with 1 pF on the bus | no negative slack | +2.041 ns data, +2.061 ns enable | `make light-load-hold`, run 19 |
+| `spi_miso` released after `spi_csn` rises | 18 ns (9 ns timed by sign-off to the driver of `spi_miso_en`'s clear, 9 ns beyond it by the project) | 1.717 ns of slack to the driver, 4.371 ns of 9 ns beyond, 6.088 ns in all, at slow | `signoff run --only sdc,constrained,exceptions,slack,clocks` and `make spi-release` on run 19's layout at 6ca23f8 |
 | clock insertion and skew from the `clk` pad | 3.5 ns and 0.6 ns | 3.882 ns and 1.605 ns at slow in func, skew 2.004 ns in shift (open) | `make clock-report`, run 19 |
 | memory clock lead | 0.85 to 1.0 ns at slow | 0.697 to 0.985 ns, seven pins below (open) | `make clock-report`, run 19 |
 | static IR drop at 1.25 × peak power | 2% per rail | 0.446% VDD, 0.529% VSS | `make ir-report`, run 19 |
@@ -86,28 +87,12 @@ from the final database, each corner's timing model from its own SPEF read
 back.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- The specification's limits give `spi_miso` its 9.7 pF board load in func
-  only, and the 10 pF of the other outputs in shift and mbist, although the
-  board is the same in every mode. The SDC of every mode carries 9.7 pF, so
-  that the tri-state pad stays within its tables, and sign-off's sdc check
-  reads shift and mbist as looser than the limits (two rows, and their
-  early-run copies). This is a fault of the limits, not of the design.
 - Clock insertion 3.882 ns and skew 1.605 ns at slow against 3.5 and 0.6 ns,
-  and seven memory clock pins below the lead window (`make clock-report`).
-  The report now takes skew as the plan defines it, the latest late arrival
-  less the earliest early arrival; run 18's 1.263 ns was the larger spread of
-  one edge. The clock tree analysis of run 18 traces the misses to sub-tree
-  nets that cross the memory band two or three times and to the tree stage's
-  clock wire estimate. The clock trial on the routed design (`make
-  clock-trial`, out of the flow) took run 18's layout to 3.485 ns and
-  1.211 ns but left a 0.125 ns hold miss at fast. Three trials of the tree
-  stage (`runs/clock_tree_trials.rst`, patches beside it, not in the flow)
-  moved the branch buffers past the memories and estimated the tree with the
-  routed clock wire's RC. The best reached 3.406 ns and 1.136 ns on the routed
-  design before repair, with the memory leads at 0.627 to 1.123 ns. A
-  register's own late and early arrivals lie 0.36 ns apart, so the limit
-  needs the routed late arrivals within about 0.24 ns, while the routed
-  ungated tree spreads over 0.77 ns.
+  and seven memory clock pins below the lead window (`make clock-report`,
+  run 19, with the tree builder's H-tree). The tree stage has since been
+  rebuilt with the floorplan (below, Clock tree); its trees were judged on
+  run 19's placed design at global route and one of them once routed, and no
+  whole run has been made with it.
 - The probe build's `hold_start` check fails: a FIFO write under the
   undelayed hold after a restart (design review R3-7). It needs an RTL change
   to the frozen design.
@@ -135,6 +120,45 @@ sign-off's verdict. `make mutant-proofs` failed then on two undecided
 proofs, and proves all four survivors since commit 0304eb0 (k-induction, 145 s
 on three threads; `doc/verification.rst`, Surviving mutants). With these
 misses the chip is not signed off.
+
+## Towards release 1.2
+
+Release 1.2 is not made. The chip is not signed off, and no whole run has
+been made since run 19, so the table above still gives run 19's figures and
+the clock tree that it had. Since release 1.1:
+
+- The specification's limits give `spi_miso` its 9.7 pF board load in shift
+  and mbist as well, and the four sdc rows of the open list for it are gone.
+  `signoff run --only sdc,constrained,exceptions,slack,clocks` on run 19's
+  layout at 6ca23f8 passed all five (sdc 31 of 31, exceptions 3 of 3, slack
+  60 of 60), SIGNOFF PARTIAL as any such run is, and rewrote
+  `runs/signoff.csv` with `--record` (the exception figures moved; the rest
+  are run 19's).
+- Design review R5-4 is closed: `spi_miso` is released within 18 ns of
+  `spi_csn` rising (interface manual, SPI), split at the driver of
+  `spi_miso_en`'s clear into 9 ns that sign-off times and 9 ns that `make
+  spi-release` times, since the timer does not pass a clear arc.
+- The clock tree stage is designed with the floorplan (design plan, Clock
+  tree; `runs/clock_tree_design.rst`). The memory band is the tree's top
+  split, the trunk and the gated trees that span the band cross it in the
+  channel between SNAP_M and SNAP_R, and each half is a grouped tree of equal
+  depth, four levels below its root where the H-tree had eleven. Five trees
+  were judged on run 19's placed design at the tree stage and at global route.
+  Tree C, routed once before repair, reads 2.689 ns of insertion and 0.747 ns
+  of skew at slow in func, 0.418 ns at fast and 1.336 ns in shift, against
+  run 19's 3.882, 1.605, 0.914 and 2.004 ns; its global route had read
+  0.745 ns. The committed stage builds tree E, which at global route reads
+  2.783 ns and 0.758 ns at slow in func, 0.407 ns at fast, 1.103 ns in shift
+  at slow, and every memory lead within 0.859 to 0.953 ns. The skew limit of
+  0.6 ns is still missed at slow and in shift, so `clock_tree` stays open.
+- `make clock-report` gives each mode's spread without derates beside the
+  plan's skew, and `make picture-final` draws the clock nets alone
+  (`runs/clock_tree_c_routed.png` is tree C's routed database).
+
+Not run since release 1.1: `make signoff` through the new tree stage, the
+repair, mend and electrical rounds on the new tree, and `signoff run
+--release`. The next run is a whole `make signoff` from a clean checkout,
+with a balancing stage on the routed, extracted design still to be written.
 
 ## Release 1.1
 
@@ -170,6 +194,7 @@ with the IHP SG13G2 kit at `$PDK_ROOT`.
 | `make signoff` | the GDS and the grid run, then the whole sign-off run (`signoff run --record`, on `SIGNOFF_CORES` = 12) beside the project's own checks; `make -n signoff` runs it too, since the recipe calls make |
 | `make mutant-proofs` | the proofs that the mutants surviving sign-off's mutant check change no pin (about 2.5 minutes on 3 threads; `MUTANT_SECONDS` sets each proof's limit) |
 | `make light-load-hold` | `spi_miso`'s hold at fast with 1 pF on the bus, on the final layout, and its refusal of a host that needs 2.5 ns of hold |
+| `make spi-release` | the part of `spi_miso`'s release after `spi_csn` that sign-off cannot time (clear to output, enable net and pad), on the final layout; `make spi-release-bad` sees it refuse a 1 ns budget |
 | `make clock-levels`, `make clock-trial` | clock arrival by tree level at three stages; the clock changes on the routed design, tried out of the flow |
 | `make handoff` | LEF, Liberty by corner, netlist, SPEF and SDC of the final design; each corner's SPEF at sign-off's capacitance scaling, read back before its timing model, which fails if a loaded net has no parasitics |
 | `make check-handoff-bad` | the hand-off's refusal of a SPEF with 200 nets taken out (needs the final database) |
