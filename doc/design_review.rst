@@ -433,3 +433,89 @@ with OpenSTA at slow (input slew 0.1 ns) and at fast.
      - ``spi_miso`` carries no chain. Its shift budget keeps the path
        timed while the slave runs on ``clk``, and is not a tester rule.
      - shift port budget
+
+Review of the clock tree stage
+------------------------------
+
+A sixth review read only the requirements and the change to the design plan
+that builds the clock tree with the memory band as its top split (Floorplan
+and Clock tree). Items marked open stay in the clock tree's open row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - The insertion budget gave only a register at the mean on the tree
+       stage's estimate, and dropped the margin that routing had needed
+       (0.2 to 1.1 ns on earlier trees), so the 3.5 ns limit could not be
+       checked from the plan.
+     - serious
+     - The budget now gives the latest register of tree E at the tree stage
+       and at global route, and tree C's global route and routed figures,
+       which agree within 0.14 ns on the latest register.
+     - open: no whole run with tree E
+   * - R6-2
+     - At the estimate's 0.31 to 0.38 ns between a register's own late and
+       early arrivals, the late arrivals may spread by only 0.22 ns, while
+       each balancing step can leave a sub-tree up to 0.06 ns early (half a
+       ``sg13g2_buf_2``) and there are up to five steps on a path.
+     - serious
+     - Finer steps and a last balancing on the routed, extracted design
+       are still to be written.
+     - open
+   * - R6-3
+     - The early tree's nets to the memories and gates north of the band
+       cross it too, which the text did not list, and the width rule of the
+       channel was not defined.
+     - serious
+     - The plan lists the early tree among the crossings and places its
+       root at the south mouth. The channel is measured between the
+       macros' edges, and it holds no row, since the 40 µm halos cut every
+       row there. The crossing nets are counted in the clock tree design
+       record's picture, not in a check.
+     - partly: no count of crossing tracks
+   * - R6-4
+     - The plan did not say that the clock muxes' test inputs are trimmed
+       to the registers' mean in test mode, and a shallow mux tree fed
+       early would then lead in shift.
+     - serious
+     - The tree stage trims each mux test input by delay cells to the mean
+       with ``test_mode`` high, as before; the plan now says so. Shift skew
+       at slow is 1.103 ns at global route on tree E, because the ADC
+       inverter's registers arrive late, not early.
+     - open: shift skew
+   * - R6-5
+     - After routing only a memory that leads by more than 1.0 ns is
+       trimmed. The halves, the sides of a gated tree, the gates and a
+       memory below 0.85 ns are not measured again, at either corner.
+     - serious
+     - A balancing stage on the routed, extracted design at both corners.
+     - open
+   * - R6-6
+     - The double width and spacing rule reaches the halves' roots but not
+       the root delay chain up to the buffer that drives the first level.
+     - minor
+     - The plan names the nets that carry the rule. Extending it to the
+       chain is left for the next run.
+     - open
+   * - R6-7
+     - The 350 µm west gap is also a way across the band, and registers in
+       it, level with the band, are on neither side.
+     - minor
+     - Registers are assigned by the band's centre line, so every register
+       has a side. Clock routing through the west gap is not forbidden.
+     - partly
+   * - R6-8
+     - A gated tree whose gate and registers lie far east of the channel
+       detours through it, and since the halves wait for the latest gated
+       tree, the detour delays every register.
+     - minor
+     - Placement regions that keep each lane's ``sums_clk`` registers on
+       one side of the band, a candidate for the next tree.
+     - open

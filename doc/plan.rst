@@ -557,10 +557,14 @@ Clock tree
 The memory band, the two middle rows of macros, blocks Metal1 to Metal4 across
 most of the core's width at its middle height, and Metal4 is the only vertical
 clock layer below TopMetal1. The tree is therefore built as two halves, one
-on each side of the band, and the band is its top split line. Only the trunk
-and one net of each gated tree that has registers on both sides cross it,
-through the channel between SNAP_M and SNAP_R (x 1,187 to 1,227 µm), which
-lies over the ``clk`` pad and has no macro in the upper row above it.
+on each side of the band, and the band is its top split line. A register
+belongs to the half on its side of the band's centre line, which also
+assigns those in the west gap. The trunk, the early tree's nets to the
+memories and gates north of the band, and one net of each gated tree that
+has registers on both sides cross it, through the channel between SNAP_M and
+SNAP_R (x 1,187 to 1,227 µm between the macros' edges), which lies over the
+``clk`` pad, holds no row and has no macro in the upper row above it. Clock
+routing through the west gap is not forbidden.
 
 ============================================ =================================
 target                                       value at the slow corner
@@ -580,8 +584,10 @@ gives the spread of the late arrivals without derates.
 
 The trunk runs north from the pad at double width and double spacing, with a
 repeater at the core edge and one 450 µm on, to the channel's south mouth. Its
-last net feeds three buffers there: the roots of the two halves, one at each
-mouth of the channel, and the root of the early tree.
+last net feeds three buffers: the roots of the two halves, one at each mouth
+of the channel, and the root of the early tree at the south mouth. The rule
+covers the pad's net, the trunk's nets and the nets from each half's root;
+the root delay chain below them takes the default rule.
 
 Each half is a tree of ``sg13g2_buf_16`` of equal depth to every register,
 with at most eight loads a buffer. Its registers are cut into a few groups of
@@ -610,7 +616,8 @@ buffer that drives their first level, until every memory leads them by
 1.05 ns and no gated tree, nor in test mode a clock mux's tree, comes later
 than they do. Delay cells at each memory and at each gate's clock pin then
 trim it to its target: a memory to a lead of at most 0.96 ns, a gated tree to
-the registers' mean.
+the registers' mean, and each clock mux's test input, with ``test_mode``
+high, to the registers' mean in test mode.
 
 The insertion budget is set on the tree stage's estimate at the slow corner,
 with parasitics from placement and the routed clock wire's resistance and
@@ -636,6 +643,19 @@ four levels of ``sg13g2_buf_16``, the last      0.7         2.842
 one the leaf
 registers' mean                                 2.6 to 2.9  2.838
 =============================================== =========== ==========================
+
+For the latest register the measured figures are these (clock tree design
+record). Tree C's global route and routed figures agree within 0.14 ns on the
+latest register, where run 18's tree had moved by 0.77 ns from the tree stage
+to the final extraction, so about 0.3 ns is kept in hand below the limit.
+
+=================================== =========== =========== ===========
+figure at slow, func                tree stage  global      routed,
+                                                route       before repair
+=================================== =========== =========== ===========
+tree E, latest register             3.154       2.783       not routed
+tree C, latest register             2.966       2.551       2.689
+=================================== =========== =========== ===========
 
 A register's own late and early arrivals lie 0.31 to 0.38 ns apart at this
 insertion on the estimate, and 0.26 to 0.33 ns once routed (tree C), so the

@@ -90,9 +90,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Clock insertion 3.882 ns and skew 1.605 ns at slow against 3.5 and 0.6 ns,
   and seven memory clock pins below the lead window (`make clock-report`,
   run 19, with the tree builder's H-tree). The tree stage has since been
-  rebuilt with the floorplan (below, Clock tree); its trees were judged on
-  run 19's placed design at global route and one of them once routed, and no
-  whole run has been made with it.
+  rebuilt with the floorplan (below, Towards release 1.2); its trees were
+  judged on run 19's placed design at global route and one of them once
+  routed, and no whole run has been made with it.
 - The probe build's `hold_start` check fails: a FIFO write under the
   undelayed hold after a restart (design review R3-7). It needs an RTL change
   to the frozen design.
@@ -143,7 +143,8 @@ the clock tree that it had. Since release 1.1:
   split, the trunk and the gated trees that span the band cross it in the
   channel between SNAP_M and SNAP_R, and each half is a grouped tree of equal
   depth, four levels below its root where the H-tree had eleven. Five trees
-  were judged on run 19's placed design at the tree stage and at global route.
+  were judged on run 19's placed design at the tree stage, and four of them
+  at global route.
   Tree C, routed once before repair, reads 2.689 ns of insertion and 0.747 ns
   of skew at slow in func, 0.418 ns at fast and 1.336 ns in shift, against
   run 19's 3.882, 1.605, 0.914 and 2.004 ns; its global route had read
