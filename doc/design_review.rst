@@ -457,8 +457,9 @@ and Clock tree). Items marked open stay in the clock tree's open row.
        checked from the plan.
      - serious
      - The budget now gives the latest register of tree E at the tree stage
-       and at global route, and tree C's global route and routed figures,
-       which agree within 0.14 ns on the latest register.
+       and at global route, and the routed figures of trees C and E, which
+       lie 0.14 and 0.24 ns after their global route's on the latest
+       register.
      - open: no whole run with tree E
    * - R6-2
      - At the estimate's 0.31 to 0.38 ns between a register's own late and

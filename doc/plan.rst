@@ -645,15 +645,16 @@ registers' mean                                 2.6 to 2.9  2.838
 =============================================== =========== ==========================
 
 For the latest register the measured figures are these (clock tree design
-record). Tree C's global route and routed figures agree within 0.14 ns on the
-latest register, where run 18's tree had moved by 0.77 ns from the tree stage
-to the final extraction, so about 0.3 ns is kept in hand below the limit.
+record). The global route and routed figures agree within 0.14 ns (tree C)
+and 0.24 ns (tree E) on the latest register, where run 18's tree had moved by
+0.77 ns from the tree stage to the final extraction, so about 0.3 ns is kept
+in hand below the limit.
 
 =================================== =========== =========== ===========
 figure at slow, func                tree stage  global      routed,
                                                 route       before repair
 =================================== =========== =========== ===========
-tree E, latest register             3.154       2.783       not routed
+tree E, latest register             3.154       2.783       3.021
 tree C, latest register             2.966       2.551       2.689
 =================================== =========== =========== ===========
 

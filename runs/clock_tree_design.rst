@@ -56,13 +56,13 @@ From ``scripts/clock_report.tcl`` (one session a mode and corner, as in
 ``make clock-report``) and ``scripts/clock_spread.py``. Skew is the latest
 late arrival less the earliest early arrival, derates included, and the
 ungated spread is that of the late arrivals of the 8,566 registers fed from
-the pad's tree without a gate. Times in ns.
+the pad's tree without a gate. Every column is at slow in func but those
+marked fast or shift (shift at slow unless marked), and times are in ns.
 
 Tree stage, placement estimate:
 
 ====== ===== ====== ======== ===== ======== ===== ======= =============
-tree   func slow                            func  shift   memory lead,
-       mean  latest earliest skew  ungated  fast  slow    func slow
+tree   mean  latest earliest skew  ungated  fast  shift   memory lead
                     early          spread   skew  skew
 ====== ===== ====== ======== ===== ======== ===== ======= =============
 run 19 2.874 3.101  2.309    0.791 0.420    \-    \-      0.683-0.994
@@ -76,8 +76,7 @@ E      2.838 3.154  2.299    0.855 0.289    0.763 1.351   0.865-1.182
 Global route, the global router's parasitics:
 
 ====== ===== ====== ======== ===== ======== ===== ======= =============
-tree   func slow                            func  shift   memory lead,
-       mean  latest earliest skew  ungated  fast  slow    func slow
+tree   mean  latest earliest skew  ungated  fast  shift   memory lead
                     early          spread   skew  skew
 ====== ===== ====== ======== ===== ======== ===== ======= =============
 A      2.720 3.747  2.083    1.665 0.440    0.732 1.665   0.657-0.891
@@ -100,20 +99,29 @@ Tree C's routed clock nets alone are drawn in ``clock_tree_c_routed.png``
 crossing nets go through the channel between SNAP_M and SNAP_R, and no tree
 net runs round the ends of the band.
 
-Tree C was routed once by ``flow/scripts/route.tcl`` (7 threads, first
-detailed route, before its antenna rounds) and extracted by
+Trees C and E were each routed once by ``flow/scripts/route.tcl`` (7 and 12
+threads, first detailed route, before its antenna rounds) and extracted by
 ``flow/scripts/extract_corner.tcl`` at sign-off's capacitance factors (1.12
-at slow, 0.88 at fast). No repair, mend or electrical round was run on it.
+at slow, 0.88 at fast). No repair, mend or electrical round was run on them.
 
 ============ ===== ====== ======== ===== ======== ===== ====== ======= =============
-tree C       func slow                            func  shift  shift   memory lead,
-             mean  latest earliest skew  ungated  fast  slow   fast    func slow
-                          early          spread   skew  skew   skew
+tree         mean  latest earliest skew  ungated  fast  shift  shift   memory lead
+                          early          spread   skew  slow   fast
+                                                        skew   skew
 ============ ===== ====== ======== ===== ======== ===== ====== ======= =============
-global route 2.308 2.551  1.806    0.745 0.361    0.300 1.299  0.585   0.761-0.894
-routed       2.388 2.689  1.942    0.747 0.484    0.418 1.336  0.671   0.744-0.954
+C, GR        2.308 2.551  1.806    0.745 0.361    0.300 1.299  0.585   0.761-0.894
+C, routed    2.388 2.689  1.942    0.747 0.484    0.418 1.336  0.671   0.744-0.954
+E, GR        2.508 2.783  2.025    0.758 0.173    0.407 1.103  0.521   0.859-0.953
+E, routed    2.581 3.021  2.121    0.900 0.308    0.486 1.169  0.585   0.872-1.022
 run 19 final 2.877 3.882  2.277    1.605 \-       0.914 2.004  1.159   0.697-0.985
 ============ ===== ====== ======== ===== ======== ===== ====== ======= =============
+
+Tree E's routed figures are later than its global route's by 0.24 ns on the
+latest register and 0.14 ns in skew, more than tree C's: its latest register
+is again in lane 0's ``g_dump[3]`` sums tree, which spreads over 0.380 ns once
+routed against 0.266 ns at global route, and its ungated spread grows from
+0.173 to 0.308 ns. Two memories lead by 1.012 and 1.022 ns, which the repair
+on the routed design would trim.
 
 The global route's figure held once routed: the skew moved from 0.745 to
 0.747 ns and the latest register by 0.14 ns, where the placement estimate of
@@ -128,12 +136,13 @@ Paths
 -----
 
 ``scripts/clock_levels.tcl`` on tree C's routed database, at slow, for its
-latest and earliest registers (arrival at each cell's output, late and early):
+latest and earliest registers, lane 0's ``slot_pipe[1]`` and the fit's
+``u_mac_y0.carry_q[44]`` (late arrival at each cell's output):
 
 ================== ============================ ============ ============
-stage              cell                         latest       earliest
-                                                ``slot_pipe  ``carry_q
-                                                [1]``, lane 0 [44]``, fit
+stage              cell                         latest:      earliest:
+                                                lane 0       fit
+                                                slot_pipe    carry_q
 ================== ============================ ============ ============
 pad                ``sg13g2_IOPadIn``           0.137        0.137
 trunk              two ``sg13g2_buf_16``        0.442        0.442
@@ -168,8 +177,9 @@ None of the trees meets the 0.6 ns skew at slow on its own parasitics, in
 func or in shift. In shift the ADC and SPI domain registers behind the clock
 muxes arrive up to 0.6 ns after the registers' mean (tree E at global route:
 the twelve registers behind the ADC clock inverter at up to 3.117 ns). Tree
-E was not routed: its figure at global route stands for the routed one by
-tree C's comparison. The gated ``sums_clk``
+E routed before repair reads 0.900 ns at slow in func, 0.486 ns at fast and
+1.169 ns in shift, so the global route alone does not settle a tree of this
+kind within 0.15 ns. The gated ``sums_clk``
 trees spread 0.16 to 0.3 ns inside themselves, between their two sides of
 the band, and the balancing decides on the placement estimate, which routing
 moves by up to 0.36 ns on a branch. The remaining steps are a balancing stage

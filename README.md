@@ -91,7 +91,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
   and seven memory clock pins below the lead window (`make clock-report`,
   run 19, with the tree builder's H-tree). The tree stage has since been
   rebuilt with the floorplan (below, Towards release 1.2); its trees were
-  judged on run 19's placed design at global route and one of them once
+  judged on run 19's placed design at global route and two of them once
   routed, and no whole run has been made with it.
 - The probe build's `hold_start` check fails: a FIFO write under the
   undelayed hold after a restart (design review R3-7). It needs an RTL change
@@ -143,15 +143,17 @@ the clock tree that it had. Since release 1.1:
   split, the trunk and the gated trees that span the band cross it in the
   channel between SNAP_M and SNAP_R, and each half is a grouped tree of equal
   depth, four levels below its root where the H-tree had eleven. Five trees
-  were judged on run 19's placed design at the tree stage, and four of them
-  at global route.
+  were judged on run 19's placed design at the tree stage, four of them
+  at global route, and two of them routed once.
   Tree C, routed once before repair, reads 2.689 ns of insertion and 0.747 ns
   of skew at slow in func, 0.418 ns at fast and 1.336 ns in shift, against
   run 19's 3.882, 1.605, 0.914 and 2.004 ns; its global route had read
   0.745 ns. The committed stage builds tree E, which at global route reads
   2.783 ns and 0.758 ns at slow in func, 0.407 ns at fast, 1.103 ns in shift
-  at slow, and every memory lead within 0.859 to 0.953 ns. The skew limit of
-  0.6 ns is still missed at slow and in shift, so `clock_tree` stays open.
+  at slow, and every memory lead within 0.859 to 0.953 ns; routed once
+  before repair it reads 3.021 ns and 0.900 ns, 0.486 ns at fast, 1.169 ns
+  in shift, with memory leads of 0.872 to 1.022 ns. The skew limit of 0.6 ns
+  is still missed at slow and in shift, so `clock_tree` stays open.
 - `make clock-report` gives each mode's spread without derates beside the
   plan's skew, and `make picture-final` draws the clock nets alone
   (`runs/clock_tree_c_routed.png` is tree C's routed database).
