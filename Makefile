@@ -49,7 +49,7 @@ run = mkdir -p $(LOGS) $(REPORTS) && start=$$(date +%s) && \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
   [ $$status -eq 0 ] || { tail -n 30 $(LOGS)/$(1).log; exit $$status; }
 
-.PHONY: spi-release spi-release-bad light-load-hold light-load-hold-bad mutant-proofs mutant-proofs-bad clock-trial all synth floorplan pdn gpl scan place cts grt route eco mend electrical final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim clock-levels gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
+.PHONY: spi-release spi-release-bad spi-csn-edge spi-csn-edge-bad spi-write-floor spi-write-floor-bad light-load-hold light-load-hold-bad mutant-proofs mutant-proofs-bad clock-trial all synth floorplan pdn gpl scan place cts grt route eco mend electrical final check-handoff-bad grid-run supply-em ir-report clock-report check-em-bad gl-sim clock-levels gds handoff picture-final signoff signal-layers check-layers-bad grid-geometry check-lockups check-lockups-bad check-opens-bad probes flow picture check-floorplan check-floorplan-bad bench model modes early ci clean FORCE
 
 all: flow
 
@@ -286,7 +286,7 @@ picture-final: $(BUILD)/6_final.odb
 # command's whole run beside the project's own checks, which read the grid run
 # and the final database and write nothing that the command reads. A failing
 # check does not stop the others; the command's log is kept in the logs folder.
-OWN_CHECKS := check-em-bad grid-geometry supply-em ir-report clock-report light-load-hold spi-release gl-sim check-lockups \
+OWN_CHECKS := check-em-bad grid-geometry supply-em ir-report clock-report light-load-hold spi-release spi-csn-edge spi-write-floor gl-sim check-lockups \
   signal-layers probes mutant-proofs
 SIGNOFF_CORES ?= 12
 
@@ -390,6 +390,41 @@ spi-release-bad:
 	fi
 	@grep -q "^FAIL spi_miso release" $(LOGS)/spi_release_bad.log || { tail -n 5 $(LOGS)/spi_release_bad.log; exit 1; }
 	@echo "the release check refused a budget of 1 ns, as it must"
+
+# an spi_sck edge 20 ns after the falling edge that spi_csn rises 18 ns after,
+# at each corner, and spi_csn at 19.8 ns, which the check must refuse
+CSN_EDGE_RUN = ODB=$(GRID_RUN)/layout/final.odb THREADS=2 $(OPENROAD) -threads 2 scripts/spi_csn_edge.tcl
+
+spi-csn-edge: spi-csn-edge-bad
+	@mkdir -p $(REPORTS)
+	@set -o pipefail; CORNER=slow SPEF=$(GRID_RUN)/parasitics/slow_1p08V_125C.spef $(CSN_EDGE_RUN) | tee $(REPORTS)/spi_csn_edge_slow.rpt
+	@set -o pipefail; CORNER=typ SPEF=$(GRID_RUN)/parasitics/typ_1p20V_25C.spef $(CSN_EDGE_RUN) | tee $(REPORTS)/spi_csn_edge_typ.rpt
+	@set -o pipefail; CORNER=fast SPEF=$(GRID_RUN)/parasitics/fast_1p32V_m40C.spef $(CSN_EDGE_RUN) | tee $(REPORTS)/spi_csn_edge_fast.rpt
+
+spi-csn-edge-bad:
+	@mkdir -p $(LOGS)
+	@if CORNER=slow SPEF=$(GRID_RUN)/parasitics/slow_1p08V_125C.spef CSN_DELAY=19.8 \
+	  $(CSN_EDGE_RUN) > $(LOGS)/spi_csn_edge_bad.log 2>&1; then \
+	  echo "the spi_csn edge check passed spi_csn at 19.8 ns"; exit 1; \
+	fi
+	@grep -q "^FAIL spi_csn edge" $(LOGS)/spi_csn_edge_bad.log || { tail -n 5 $(LOGS)/spi_csn_edge_bad.log; exit 1; }
+	@echo "the spi_csn edge check refused spi_csn at 19.8 ns, as it must"
+
+# the 110 MHz floor for writes, and 100 MHz, which the check must refuse
+WRITE_FLOOR_RUN = ODB=$(GRID_RUN)/layout/final.odb SPEF=$(GRID_RUN)/parasitics/slow_1p08V_125C.spef THREADS=2 \
+  $(OPENROAD) -threads 2 scripts/spi_write_floor.tcl
+
+spi-write-floor: spi-write-floor-bad
+	@mkdir -p $(REPORTS)
+	@set -o pipefail; $(WRITE_FLOOR_RUN) | tee $(REPORTS)/spi_write_floor.rpt
+
+spi-write-floor-bad:
+	@mkdir -p $(LOGS)
+	@if FLOOR_MHZ=100 $(WRITE_FLOOR_RUN) > $(LOGS)/spi_write_floor_bad.log 2>&1; then \
+	  echo "the write floor check passed 100 MHz"; exit 1; \
+	fi
+	@grep -q "^FAIL spi write floor" $(LOGS)/spi_write_floor_bad.log || { tail -n 5 $(LOGS)/spi_write_floor_bad.log; exit 1; }
+	@echo "the write floor check refused 100 MHz, as it must"
 
 # clk arrival by tree level at the tree stage, after detailed routing and on
 # the sign-off extraction, for the final layout's outliers and each state's own

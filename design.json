@@ -63,7 +63,8 @@
       "+test=late",
       "+test=overflow",
       "+test=test_modes",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=trig_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -81,23 +81,22 @@ module hrx_core #(
   assign record_flush_request = dp_reset | mbist_hold;
 
   // trigger edge
+  // The synchronizer and edge register are not reset. They follow the pin
+  // while rst_n is low with clk running, so a level held through the reset
+  // is not taken as an edge after it.
   logic trig_sync;
   logic trig_q;
   logic trig_pulse;
 
   hrx_sync u_trig_sync (
     .clk   (clk),
-    .rst_n (rst_clk_n),
+    .rst_n (1'b1),
     .d     (trig),
     .q     (trig_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
-    if (!rst_clk_n) begin
-      trig_q <= 1'b0;
-    end else begin
-      trig_q <= trig_sync;
-    end
+  always_ff @(posedge clk) begin
+    trig_q <= trig_sync;
   end
 
   assign trig_pulse = trig_sync & ~trig_q;

@@ -33,6 +33,14 @@ module hrx_spi_slave (
 
   assign frame_rst_n = rst_n & (~spi_csn | test_mode);
 
+  // spi_csn is also sampled at the rising edge, like spi_mosi. The command,
+  // address and request registers, which the clear does not reach, load only
+  // at an edge with spi_csn low, so an edge soon after spi_csn rises is never
+  // taken as a bit of the transaction, however late the clear arrives.
+  logic selected;
+
+  assign selected = ~spi_csn;
+
   // spi_mosi settles only 2 ns before the edge, so the pin drives this
   // register alone and every field is taken from the shift register an edge
   // late. It keeps its bit through spi_csn high because that bit may be the
@@ -139,7 +147,7 @@ module hrx_spi_slave (
     if (!rst_n) begin
       command <= 8'd0;
       address <= 8'd0;
-    end else begin
+    end else if (selected) begin
       if (stage == ADDRESS & count == 5'd0) begin
         command <= byte_in;
       end
@@ -167,7 +175,7 @@ module hrx_spi_slave (
       req_addr    <= 8'd0;
       wdata_high  <= '0;
       req_next    <= 1'b0;
-    end else begin
+    end else if (selected) begin
       if (read_first) begin
         req_toggle  <= ~req_toggle;
         req_write   <= 1'b0;

@@ -201,7 +201,7 @@ reason = "the capture side's resets, asserted asynchronously into the other side
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.req_write", "u_core.req_addr", "u_core.req_wdata", "u_core.req_next"]
-reason = "SPI command, address and data, held until the request toggle has crossed into clk"
+reason = "SPI command, address and data bits 31 to 1, held until the request toggle has crossed into clk; data bit 0 is the pin flop mosi_bit, held until the next rising edge of spi_sck, 40 ns or more after a write word, and the toggle bounded to 2.5 ns puts the copy within four clk periods and 2.5 ns of the word, 38.9 ns at the 110 MHz floor for writes"
 
 [[crossing]]
 scheme = "qualified"

@@ -18,11 +18,12 @@ module hrx_modes_tb #(
   tri1         spi_miso;
   logic        mbist_done;
   logic        mbist_fail;
+  logic        trig = 0;
 
   hrx_chip #(.MODES(MODES)) dut (
     .clk        (clk),
     .rst_n      (rst_n),
-    .trig       (1'b0),
+    .trig       (trig),
     .adc_clk    (adc_clk),
     .adc_d      (adc_d),
     .res_clk    (res_clk),
@@ -59,6 +60,16 @@ module hrx_modes_tb #(
     $display("test modes%0d", MODES);
     harness.load_case($sformatf("modes%0d", MODES));
     harness.chip_reset(250.0);
+
+    // a trig level held through rst_n is no edge
+    trig = 1;
+    harness.clocks(50);
+    harness.chip_reset(250.0);
+    harness.clocks(30);
+    harness.expect_masked(STATUS, ~(32'h1 << ST_ADC_IN_RESET), 32'h1 << ST_DP_IN_RESET,
+                          "STATUS after rst_n with trig held high");
+    trig = 0;
+
     harness.expect_register(ID, 32'h4852_5800 | MODES, "ID");
     harness.write(TEMP_BIN, 255);
     harness.expect_register(TEMP_BIN, harness.bin_count() - 1, "TEMP_BIN clamped to BINS - 1");

@@ -77,6 +77,7 @@ module hrx_tb;
       "regmap":       run_regmap();
       "stall":        run_stall();
       "hold_start":   run_hold_start();
+      "trig_reset":   run_trig_reset();
       default:        harness.fail($sformatf("unknown test %s", test));
     endcase
     harness.finish();
@@ -434,6 +435,28 @@ module hrx_tb;
   endtask
 
   // registers, memory window, refusals and the SPI slave
+  // a trig level held through rst_n is no edge, and an edge after it is one
+  task automatic run_trig_reset();
+    logic [31:0] settled;
+
+    harness.watchdog_ns = 1.0e5;
+    settled = 32'h1 << ST_DP_IN_RESET;
+    harness.chip_reset(250.0);
+    trig = 1;
+    harness.clocks(50);
+    harness.chip_reset(250.0);
+    harness.clocks(30);
+    harness.expect_masked(STATUS, ~(32'h1 << ST_ADC_IN_RESET), settled, "STATUS after rst_n with trig held high");
+
+    trig = 0;
+    harness.clocks(4);
+    trig = 1;
+    harness.clocks(10);
+    harness.expect_masked(STATUS, ~(32'h1 << ST_ADC_IN_RESET), settled | (32'h1 << ST_TRIG_IGNORED),
+                          "STATUS after a trig edge with the datapath held");
+    trig = 0;
+  endtask
+
   task automatic run_spi();
     real         nominal_ns;
     logic [31:0] value;

@@ -104,3 +104,11 @@ set_max_delay -ignore_clock_latency 7.4 -from [get_clocks spi_sck] -to [get_cloc
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 7.4 -from [get_clocks clk] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
+
+# A written word's last bit is held only in the pin flop mosi_bit, which the
+# next rising edge of spi_sck may change 40 ns after the word's last. The
+# register file copies the word at the fourth clk edge at the latest after the
+# request toggle reaches u_req_sync, so the toggle is bounded to 2.5 ns for the
+# 110 MHz floor for writes (4 x 9.09 ns + 2.5 ns = 38.9 ns).
+set_max_delay -ignore_clock_latency 2.5 -from [get_cells u_core.u_spi.req_toggle*] \
+  -to [get_cells u_core.u_registers.u_req_sync.stage1_q*]
