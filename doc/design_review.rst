@@ -207,10 +207,11 @@ that the change or the test has not been made yet.
        which bounds the request and data paths and sets a lowest ``clk`` for
        writes.
      - moderate
-     - Specified: writes need ``clk`` at 110 MHz or more. The paths are
-       bounded by the constraints' crossing limit of one ``clk`` period.
-       A bound derived for this pair alone is open.
-     - sign-off timing, func mode
+     - Specified: writes need ``clk`` at 110 MHz or more. The request
+       toggle is bounded to 2.5 ns into the register file's synchronizer,
+       so the word is taken within four ``clk`` periods and 2.5 ns, 38.9 ns
+       at 110 MHz, inside the 40 ns that the last bit is held. Closed.
+     - sign-off timing, func mode; ``make spi-write-floor``
    * - R3-4
      - ``spi_mosi`` setup depends on the low time of ``spi_sck``, which the
        interface manual did not give.

@@ -335,9 +335,10 @@ sign-off's extraction of run 19's layout. In sign-off's own timing the driver
 is an endpoint where ``rst_n``'s 7.4 ns bound also ends, with 4.233 ns of
 slack at slow, so sign-off reports that bound there rather than the release.
 
-``trig`` is sampled on ``clk`` through a two-flop synchronizer. The interface
-manual gives no minimum pulse width for it, and a level that lasts less than
-one ``clk`` period (7.4 ns) can be missed.
+``trig`` is sampled on ``clk`` through a two-flop synchronizer, so it must be
+high and low for at least two ``clk`` periods (14.8 ns at 135 MHz, interface
+manual, Pins). The synchronizer and the edge register are not reset, so a level
+held through ``rst_n`` is no edge.
 
 SPI
 ~~~
@@ -459,8 +460,8 @@ both ports of the two record FIFOs included, and destroys their contents.
    after the test until the memories are loaded again.
 2. With ``clk`` at 135 MHz and ``rst_n`` high, raise ``mbist_en``. The
    datapath is held and every SPI memory access is refused while it is high.
-3. ``mbist_done`` rises 5,137 ``clk`` cycles after the first rising edge of
-   ``clk`` at which ``mbist_en`` is high, or one cycle later, because
+3. ``mbist_done`` is high after the 5,136th rising edge of ``clk`` counted
+   from the first at which ``mbist_en`` is high, or one cycle later, because
    ``mbist_en`` passes a synchronizer. That is about 38 µs at 135 MHz.
    ``mbist_fail`` is high with it if any memory failed, and ``MBIST_RESULT``
    names the failing memories.
@@ -510,6 +511,5 @@ The chip is not signed off. These items are open in run 19:
   made with it, so the figures of these notes are still run 19's.
 - The probe build finds a FIFO write under the undelayed hold after a
   restart (design review, R3-7).
-- Scan capture is neither timed nor simulated on the netlist, the minimum
-  pulse width of ``trig`` is not specified, and no order of the supplies at
-  power-up is specified.
+- Scan capture is neither timed nor simulated on the netlist, and no order
+  of the supplies at power-up is specified.

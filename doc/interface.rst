@@ -15,9 +15,9 @@ Every signal pin has a pad cell. Inputs use ``sg13g2_IOPadIn``.
 =============== ====== ========= ======================================================
 pin             dir    clock     function
 =============== ====== ========= ======================================================
-``clk``         in     own       core clock, 135 MHz
+``clk``         in     own       core clock, up to 135 MHz, down to 110 MHz (the SPI write floor, see SPI)
 ``rst_n``       in     async     chip reset, active low
-``trig``        in     async     trigger, rising edge counts
+``trig``        in     async     trigger, rising edge counts; high and low for at least two ``clk`` periods (14.8 ns at 135 MHz)
 ``adc_clk``     in     own       ADC forwarded clock, up to 32 MHz
 ``adc_d[11:0]`` in     adc_clk   ADC data, double data rate, two's complement
 ``res_clk``     out    clk/4     result port forwarded clock
@@ -76,7 +76,8 @@ the pair whose measurement sample is launched on the third rising edge of
 ``adc_clk`` after the release; the two rising edges before it only end the
 reset. A test can therefore start the stream at a known pair.
 
-Pairs cross into ``clk`` through an 8-entry FIFO. The core takes at most one
+A pair enters the FIFO at the rising edge of ``adc_clk`` after the one that
+captures its reference sample. Pairs cross into ``clk`` through an 8-entry FIFO. The core takes at most one
 pair each 4 ``clk`` cycles (33.75 MS/s), so at 32 MS/s the FIFO never fills.
 If it is full when a pair arrives, the pair is discarded, the sticky status bit
 ``adc_overflow`` is set and the pair is counted in ``LOST_SAMPLES``.
@@ -107,7 +108,8 @@ by the datapath reset. While the datapath reset is asserted, ``res_d`` and
 ``res_frame`` are low; the reset acts on the port registers only at a byte
 boundary (the cycle in which the port registers update), so no byte is
 shortened. A record that was being sent when the datapath reset was asserted
-is cut off at that byte boundary, and ``res_frame`` falls there.
+is cut off at that byte boundary, and ``res_frame`` falls there. The memory
+self-test acts on the port as the datapath reset does.
 
 Records
 ~~~~~~~
@@ -133,16 +135,19 @@ Summary status word:
 bit    name                set when
 ====== =================== ============================================================================
 0      restart             first interval after a datapath restart
-1      overflow            a sample pair was lost to ADC FIFO overflow during the interval
-2      late                a loop update reached its lane after sample K of this interval
+1      overflow            ``lost`` is not 0
+2      late                a channel's loop update arrived after pair K of this interval
 3      singular            the fit's determinant was zero; slope and intercept are 0
 4      triggered           a ``trig`` rising edge was seen during the interval
 5      detail_follows      a detail record follows this summary record
 6      detail_dropped      detail output was enabled but FIFO_DET had no room
 7      summary_dropped     one or more earlier summary records were dropped since the last summary sent
-15:8   lost                pairs lost during the interval, saturating at 255
+15:8   lost                pairs lost just before each pair of the interval, saturating at 255
 31:16  reserved            0
 ====== =================== ============================================================================
+
+A late update loads channel by channel, each at the first pair after it
+arrives; ``late`` is set when any channel's update arrives after pair K.
 
 Detail record, ``2*CHANNELS`` words (24 at ``MODES`` = 6) and no header: word
 ``2c`` is the calibrated unwrapped phase ``U_c`` of channel ``c`` (signed, 2^-16
@@ -199,25 +204,26 @@ least 200 ns later. The pad itself drives 4.37 ns after its enable at 9.7 pF
 and releases the bus 2.04 to 3.07 ns after the enable falls, at any load.
 
 The last bit of a write word is held only in the flop that takes
-``spi_mosi``, until the next rising edge of ``spi_sck``. The request crosses
-into ``clk`` through a two-flop synchronizer, the register file takes the word
-with its last bit at the next edge, and the register changes at the edge after
-that. Counted from the word's last rising edge of ``spi_sck``, the first
-``clk`` edge comes within one period, and the synchronizer may resolve one
-edge late:
+``spi_mosi``, until the next rising edge of ``spi_sck``. The request toggle
+reaches the register file within 2.5 ns of the word's last rising edge of
+``spi_sck`` and crosses into ``clk`` through a two-flop synchronizer, the
+register file takes the word with its last bit at the next edge, and the
+register changes at the edge after that. Counted from the toggle's arrival,
+the first ``clk`` edge comes within one period, and the synchronizer may
+resolve one edge late:
 
 =============================== ========== ================ ================
 step                            ``clk``    latest at        latest at
                                 edge       135 MHz          110 MHz
 =============================== ========== ================ ================
-word taken by the register file 3 or 4     22.2 or 29.6 ns  27.3 or 36.4 ns
-register written                4 or 5     29.6 or 37.0 ns  36.4 or 45.5 ns
+word taken by the register file 3 or 4     24.7 or 32.1 ns  29.8 or 38.9 ns
+register written                4 or 5     32.1 or 39.5 ns  38.9 or 48.0 ns
 =============================== ========== ================ ================
 
-A write therefore takes effect within five ``clk`` cycles of its last rising
-edge of ``spi_sck``. The word is taken within four, 36.4 ns at 110 MHz, inside
-the 40 ns for which the last bit is held, so writes need ``clk`` at 110 MHz or
-more. A reset bit of CONTROL holds or releases the datapath one edge after the
+A write therefore takes effect within five ``clk`` cycles and 2.5 ns of its
+last rising edge of ``spi_sck``. The word is taken within four and 2.5 ns,
+38.9 ns at 110 MHz, inside the 40 ns for which the last bit is held, so writes
+need ``clk`` at 110 MHz or more. A reset bit of CONTROL holds or releases the datapath one edge after the
 register changes, a SNAP_CONTROL write reaches the snapshot two edges after
 it, and the datapath settings are used from the next interval.
 
@@ -232,19 +238,22 @@ command  name         data
 other    none         the transaction is ignored to its end
 ======== ============ ============================================================
 
-The address increments after every word, except at ``MEM_DATA``, where the
-memory address increments instead. A word is complete at its 32nd rising
+The address increments after every word, and wraps from 0xFF to 0x00, except
+at ``MEM_DATA``, where the memory address increments instead. A word is complete at its 32nd rising
 edge; a word cut off by ``spi_csn`` is discarded. A read of a register gives
 its value at the time its request crosses into ``clk``, during the dummy byte
 for the first word and during the previous word for every later one. A read
 burst at ``MEM_DATA`` therefore fetches each word one word ahead. The fetch of the word after the last one is never sent, and its
 ``MEM_ADDR`` step and any refusal take effect only if the burst goes on, so a
-burst of n words leaves ``MEM_ADDR`` at its start plus n. A refused access
+burst of n words leaves ``MEM_ADDR`` at its start plus n. The burst goes on
+once a rising edge of ``spi_sck`` with ``spi_csn`` low follows its last whole
+word. A refused access
 also steps ``MEM_ADDR``, and the 10-bit address wraps at 1,024.
 
-``spi_csn`` high resets only the bit counter and shift register of the slave.
-A transaction that ends right after its last bit is therefore neither lost nor
-repeated, and the next one can start 200 ns later.
+``spi_csn`` high resets only the bit counter and shift register of the slave,
+and a rising edge of ``spi_sck`` with ``spi_csn`` high changes no command,
+address or request. A transaction that ends right after its last bit is
+therefore neither lost nor repeated, and the next one can start 200 ns later.
 
 Registers
 ~~~~~~~~~
@@ -328,8 +337,10 @@ first pair of each interval, and an interval uses only its own copy.
      - WC
      - 0
      - [31:0] pairs lost to overflow, saturating
-     - A pair lost in the ``clk`` cycle of a write is not counted, although
-       it sets ``adc_overflow``. The count is kept through the datapath and
+     - A loss is counted, and ``adc_overflow`` set, when the next pair
+       written to the FIFO is taken; losses just before a hold are not
+       counted. A pair lost in the ``clk`` cycle of a write is not counted,
+       although it sets ``adc_overflow``. The count is kept through the datapath and
        ADC capture resets.
    * - 0x09
      - SNAP_CONTROL
@@ -396,7 +407,7 @@ STATUS bits (write 1 to clear the sticky ones). After ``rst_n``,
 bit   name               kind   meaning
 ===== ================== ====== ===============================================================================
 0     adc_overflow       sticky a pair was lost to ADC FIFO overflow
-1     late               sticky a loop update arrived after its sample K
+1     late               sticky a channel's loop update arrived after pair K (see Records)
 2     refused            sticky an SPI memory access was refused
 3     trig_ignored       sticky the snapshot ignored a trigger: not armed, capturing, or the datapath held
 4     summary_dropped    sticky a summary record was dropped
@@ -521,8 +532,11 @@ so the host must hold ``spi_csn`` high and ``spi_sck`` low from 200 ns before
 ``adc_clk`` edges: with ``adc_clk`` stopped it stays in reset.
 
 While the datapath is held (``dp_in_reset``), the chip takes no samples from
-the ADC FIFO, the FIFO is held empty, the result port sends nothing, and SPI
-owns every memory. Releasing ``dp_reset`` is a datapath restart: the NCO phases
+the ADC FIFO, the FIFO is held empty, the result port sends nothing (except
+under an ADC capture reset alone, below), and SPI owns every memory. An
+interval that has closed but whose summary record is not yet written when the
+datapath is held is not reported, and which of its channels' FITMEM words
+were updated is free. Releasing ``dp_reset`` is a datapath restart: the NCO phases
 start at 0, the increments start at base plus integrator from FITMEM, the
 unwrap state starts afresh, the sample count, interval count and sequence
 number start at 0, and the first summary record carries ``restart``. The chip
@@ -542,11 +556,13 @@ MBIST
 
 ``mbist_en`` high starts a March C- test of every memory at ``clk`` speed,
 both ports of the two-port FIFOs included. ``mbist_done`` rises when it ends
-and stays high until ``mbist_en`` falls; ``mbist_fail`` is high with it if any
+and stays high until ``mbist_en`` falls, and falls 2 ``clk`` cycles after the
+first rising edge of ``clk`` at which ``mbist_en`` is low, or one cycle later;
+``mbist_fail`` is high with it if any
 memory failed, and ``MBIST_RESULT`` names the memories. The memory contents are
 lost. While ``mbist_en`` is high the datapath is held. The test runs 10
 operations on each of 256 words, once on port A and once on port B, on every
-memory at once. ``mbist_done`` rises 5,137 ``clk`` cycles after the first
-rising edge of ``clk`` at which ``mbist_en`` is high, or one cycle later,
-because ``mbist_en`` passes a synchronizer: 5,120 operations and 17 cycles of
-synchronizer, lead-in, drain and exit.
+memory at once. ``mbist_done`` is high after the 5,136th rising edge of
+``clk`` counted from the first at which ``mbist_en`` is high, or one cycle
+later, because ``mbist_en`` passes a synchronizer: 5,120 operations and 16
+cycles of synchronizer, lead-in, drain and exit.

@@ -160,7 +160,7 @@ With ``e`` = sext(wrap16(``psi_c``)), KP and KI from the working copy of
 ``LOOP_GAIN`` and ``loop_en``:
 
 - ``integ_c`` = wrap32(``integ_c`` + (e << KI)) when ``loop_en``, unchanged otherwise
-- new ``inc_c`` = wrap32(base_c + ``integ_c`` + (e << KP)) when ``loop_en``, else base_c
+- new ``inc_c`` = wrap32(base_c + ``integ_c`` + (e << KP)) when ``loop_en``, with ``integ_c`` as just updated, else base_c
 
 ``integ_c`` lives in FITMEM at 0x20 + c. The new increment takes effect at
 pair K of the next interval, as described under Oscillators.
@@ -825,7 +825,10 @@ data pad's fall (0.68 ns) and the register setup (about 0.35 ns) take most of
 it, offset by the clock's pad and tree, so setup keeps about 1 ns when the port
 registers sit beside their pads. Hold has about 20 ns. The ``spi_mosi`` pad
 drives one register only, and the slave takes command, address and data from
-the shift register an edge later. The first read request therefore leaves at
+the shift register an edge later. ``spi_csn`` enables the command, address and
+request registers at the same edge, which only ``rst_n`` clears, so an edge
+2 ns after ``spi_csn`` rises changes none of them, however late the clear of
+the bit counter arrives. The first read request therefore leaves at
 the first edge of the dummy byte, five ``spi_sck`` periods before its answer
 must be in the slave's synchronizer, against at most 13 ``clk`` cycles in the
 register file.

@@ -44,7 +44,7 @@ Release 1.1 is named below, and release 1.0 was commit 8402f07.
 | slew, capacitance and fanout | Liberty's limits; `spi_miso` at its 9.7 pF board load | met at every mode and corner | sign-off, run 19 |
 | clock slew at typical | 150 ps | met | sign-off, run 19 |
 | `spi_miso` hold at fast with 1 pF on the bus | no negative slack | +2.041 ns data, +2.061 ns enable | `make light-load-hold`, run 19 |
-| `spi_miso` released after `spi_csn` rises | 18 ns (9 ns timed by sign-off to the driver of `spi_miso_en`'s clear, 9 ns beyond it by the project) | 1.717 ns of slack to the driver, 4.371 ns of 9 ns beyond, 6.088 ns in all, at slow | `signoff run --only sdc,constrained,exceptions,slack,clocks` and `make spi-release` on run 19's layout at 6ca23f8 |
+| `spi_miso` released after `spi_csn` rises | 18 ns (9 ns timed by sign-off to the driver of `spi_miso_en`'s clear, 9 ns beyond it by the project) | 1.717 ns to the driver (slack 7.283 ns), 4.371 ns of 9 ns beyond, 6.088 ns in all, at slow | `signoff run --only sdc,constrained,exceptions,slack,clocks` and `make spi-release` on run 19's layout at 6ca23f8 |
 | clock insertion and skew from the `clk` pad | 3.5 ns and 0.6 ns | 3.882 ns and 1.605 ns at slow in func, skew 2.004 ns in shift (open) | `make clock-report`, run 19 |
 | memory clock lead | 0.85 to 1.0 ns at slow | 0.697 to 0.985 ns, seven pins below (open) | `make clock-report`, run 19 |
 | static IR drop at 1.25 × peak power | 2% per rail | 0.446% VDD, 0.529% VSS | `make ir-report`, run 19 |
