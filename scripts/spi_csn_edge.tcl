@@ -31,7 +31,7 @@ set_input_delay -clock spi_sck -clock_fall -max $csn_delay [get_ports spi_csn]
 set held {}
 foreach cell [get_cells u_core.u_spi.*] {
   set name [get_full_name $cell]
-  if {[regexp {^u_core\.u_spi\.(command|address|req_toggle|req_write|req_addr|wdata_high|req_next)[[$]} $name]
+  if {[regexp {^u_core\.u_spi\.(command|address|req_toggle|req_write|req_addr|req_wdata|req_next)[[$]} $name]
       && [llength [get_pins -quiet $name/D]] == 1} {
     lappend held $name
   }

@@ -39,21 +39,24 @@ if {[llength $paths] != 1} {
   fail "no path from the request toggle to u_req_sync"
 }
 
-# delay from the toggle's clock pin, and the latest that the slack allows
-set path [lindex $paths 0]
-set points [get_property $path points]
-set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-set slack [get_property $path slack]
-if {![string is double -strict $delay] || ![string is double -strict $slack]} {
-  fail "no delay or slack on the request toggle's path"
+# the bound leaves clock latency out, so times count from the toggle's edge
+sta::redirect_string_begin
+report_checks -path_delay max -from $toggle -to $first -format json
+set json [sta::redirect_string_end]
+if {![regexp {"data_arrival_time": ([-+.e0-9]+)} $json -> arrival]
+    || ![regexp {"path_delay": ([-+.e0-9]+)} $json -> bound]
+    || ![regexp {"slack": ([-+.e0-9]+)} $json -> slack]} {
+  fail "no arrival, bound or slack on the request toggle's path"
 }
-set allowed [expr {$delay + $slack}]
+set delay [expr {$arrival * 1e9}]
+set allowed [expr {$bound * 1e9}]
+set slack [expr {$slack * 1e9}]
 set period [expr {1000.0 / $floor_mhz}]
 set taken [expr {$edges * $period + $allowed}]
 
 report_checks -path_delay max -from $toggle -to $first -fields {slew cap} -digits 3
-puts [format "request toggle to u_req_sync %.3f ns, allowed %.3f ns; word copied within %.2f ns at %.1f MHz, held %.1f ns" \
-  $delay $allowed $taken $floor_mhz $held_ns]
+puts [format "request toggle to u_req_sync %.3f ns, bounded to %.3f ns (slack %.3f ns); word copied within %.2f ns at %.1f MHz, held %.1f ns" \
+  $delay $allowed $slack $taken $floor_mhz $held_ns]
 if {$slack < 0.0 || $taken > $held_ns} {
   puts "FAIL spi write floor"
   exit 1
