@@ -63,8 +63,7 @@
       "+test=late",
       "+test=overflow",
       "+test=test_modes",
-      "+test=regmap",
-      "+test=trig_reset"
+      "+test=regmap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -77,7 +77,6 @@ module hrx_tb;
       "regmap":       run_regmap();
       "stall":        run_stall();
       "hold_start":   run_hold_start();
-      "trig_reset":   run_trig_reset();
       default:        harness.fail($sformatf("unknown test %s", test));
     endcase
     harness.finish();
@@ -436,10 +435,9 @@ module hrx_tb;
 
   // registers, memory window, refusals and the SPI slave
   // a trig level held through rst_n is no edge, and an edge after it is one
-  task automatic run_trig_reset();
+  task automatic trig_through_reset();
     logic [31:0] settled;
 
-    harness.watchdog_ns = 1.0e5;
     settled = 32'h1 << ST_DP_IN_RESET;
     harness.chip_reset(250.0);
     trig = 1;
@@ -790,6 +788,7 @@ module hrx_tb;
     int          record;
 
     harness.watchdog_ns = 3.0e6;
+    trig_through_reset();
     harness.load_case("restart");
     harness.boot();
     harness.release_datapath();
