@@ -161,7 +161,10 @@ the Thermal-HRX design review.
        within four cycles.
      - DR-1, DR-6, R3-2, R3-13
    * - snapshot
-     - Case ``restart``. Armed, ``trig`` rising with the launch of pair 300:
+     - First ``trig`` rises 50 cycles before a ``rst_n`` pulse and stays
+       high through it: STATUS then reads 0x100 (``adc_in_reset`` masked,
+       ``trig_ignored`` clear), and a later edge with the datapath held sets
+       ``trig_ignored``. Then case ``restart``. Armed, ``trig`` rising with the launch of pair 300:
        SNAP_INDEX is 297 to 300 and equals interval 1's stamp, and SNAP_M and
        SNAP_R hold the 512 pairs from SNAP_INDEX. Arming during the capture
        is ignored. A second ``trig`` at pair 1100 sets ``trig_ignored``, is
@@ -283,7 +286,8 @@ Sizes
 
 ``tests/run_modes.sh`` builds ``hrx_modes_tb``, which sets ``MODES`` on
 ``hrx_chip``, at ``MODES`` = 8 and 10, and runs cases ``modes8`` and
-``modes10`` as clean runs, after checking ID and the TEMP_BIN clamp at
+``modes10`` as clean runs, after checking that a ``trig`` level held
+through ``rst_n`` leaves ``trig_ignored`` clear, ID and the TEMP_BIN clamp at
 ``BINS`` - 1 (DR-7). It exits with 1 when a build or a run fails. The
 sign-off testbench never overrides a parameter.
 
