@@ -135,15 +135,31 @@ $(BUILD)/5_2_route.odb: $(BUILD)/sums/route
 # nothing
 ECO_ROUNDS := $(shell sed -n 's/^set eco_rounds {\(.*\)}/\1/p' flow/settings/route.tcl)
 
+# A round after the first whose detailed route fails (run 22, round 2:
+# DRT-0206 on six nets of the early tree and trunk) ends the rounds with the
+# one before it, and the mend rounds repair what is left. A round already
+# built from the same inputs is kept.
 $(BUILD)/5_3_eco.odb: $(BUILD)/sums/eco
 	@[ -n "$(ECO_ROUNDS)" ] || { echo "eco: no rounds in flow/settings/route.tcl"; exit 1; }
 	@input=$(BUILD)/5_2_route.odb; \
 	for round in $(ECO_ROUNDS); do \
-	  $(call run,5_3_extract_$$round,ODB=$$input SPEF=$(BUILD)/5_3_eco_$$round.spef $(OPENROAD) flow/scripts/extract.tcl) || exit 1; \
-	  $(call run,5_3_eco_$$round,ROUTE=$$input SPEF=$(BUILD)/5_3_eco_$$round.spef ODB=$(BUILD)/5_3_eco_$$round.odb \
-	    ROUND=$$round CHANGES=$(BUILD)/5_3_eco_$$round.changes REPORTS=$(REPORTS) $(OPENROAD) flow/scripts/eco.tcl) || exit 1; \
-	  input=$(BUILD)/5_3_eco_$$round.odb; \
-	  changes=$$(cat $(BUILD)/5_3_eco_$$round.changes); \
+	  stem=$(BUILD)/5_3_eco_$$round; \
+	  if [ -f $$stem.failed ] && [ $$stem.failed -nt $(BUILD)/sums/eco ] && [ $$stem.failed -nt $$input ]; then \
+	    echo "eco round $$round: failed on these inputs before, so the rounds end with the one before"; break; \
+	  elif [ -f $$stem.odb ] && [ $$stem.odb -nt $(BUILD)/sums/eco ] && [ $$stem.odb -nt $$input ]; then \
+	    echo "eco round $$round: kept from the last build"; \
+	  else \
+	    rm -f $$stem.failed; \
+	    $(call run,5_3_extract_$$round,ODB=$$input SPEF=$$stem.spef $(OPENROAD) flow/scripts/extract.tcl) || exit 1; \
+	    if ! ( $(call run,5_3_eco_$$round,ROUTE=$$input SPEF=$$stem.spef ODB=$$stem.odb \
+	        ROUND=$$round CHANGES=$$stem.changes REPORTS=$(REPORTS) $(OPENROAD) flow/scripts/eco.tcl) ); then \
+	      [ $$input != $(BUILD)/5_2_route.odb ] || exit 1; \
+	      rm -f $$stem.odb; touch $$stem.failed; \
+	      echo "eco round $$round: failed, so the rounds end with the one before"; break; \
+	    fi; \
+	  fi; \
+	  input=$$stem.odb; \
+	  changes=$$(cat $$stem.changes); \
 	  echo "eco round $$round: $$changes nets routed again"; \
 	  [ "$$changes" != 0 ] || break; \
 	done; \

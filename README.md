@@ -198,7 +198,9 @@ with the IHP SG13G2 kit at `$PDK_ROOT`.
 | `make mutant-proofs` | the proofs that the mutants surviving sign-off's mutant check change no pin (about 2.5 minutes on 3 threads; `MUTANT_SECONDS` sets each proof's limit) |
 | `make light-load-hold` | `spi_miso`'s hold at fast with 1 pF on the bus, on the final layout, and its refusal of a host that needs 2.5 ns of hold |
 | `make spi-release` | the part of `spi_miso`'s release after `spi_csn` that sign-off cannot time (clear to output, enable net and pad), on the final layout; `make spi-release-bad` sees it refuse a 1 ns budget |
-| `make clock-levels`, `make clock-trial` | clock arrival by tree level at three stages; the clock changes on the routed design, tried out of the flow |
+| `make spi-csn-edge` | a rising edge of `spi_sck` 20 ns after the falling edge that `spi_csn` rises 18 ns after, at slow, typical and fast on the final layout: every SPI register that only `rst_n` clears must be held by `spi_csn` sampled at that edge, or else reached by the counter's clear in time; `make spi-csn-edge-bad` sees it refuse `spi_csn` at 19.8 ns |
+| `make spi-write-floor` | the copy of a write word at the 110 MHz floor, four `clk` periods after the request toggle's bound, against the 40 ns that the last bit is held, on the final layout; `make spi-write-floor-bad` sees it refuse 100 MHz |
+| `make clock-levels`, `make clock-trial` | clock arrival by tree level at three stages; the clock changes on the routed design, tried out of the flow. Both were written for the H-tree of run 19: `make clock-trial` (`flow/scripts/clock_eco.tcl`), the tree trial patches in `runs/` and `make clock-levels`' default registers act on run 19's layout and run at commit 48f2506, outside the build and CI |
 | `make handoff` | LEF, Liberty by corner, netlist, SPEF and SDC of the final design; each corner's SPEF at sign-off's capacitance scaling, read back before its timing model, which fails if a loaded net has no parasitics |
 | `make check-handoff-bad` | the hand-off's refusal of a SPEF with 200 nets taken out (needs the final database) |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
