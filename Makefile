@@ -135,10 +135,10 @@ $(BUILD)/5_2_route.odb: $(BUILD)/sums/route
 # nothing
 ECO_ROUNDS := $(shell sed -n 's/^set eco_rounds {\(.*\)}/\1/p' flow/settings/route.tcl)
 
-# A round after the first whose detailed route fails (run 22, round 2:
-# DRT-0206 on six nets of the early tree and trunk) ends the rounds with the
-# one before it, and the mend rounds repair what is left. A round already
-# built from the same inputs is kept.
+# A round after the first whose detailed route fails ends the rounds with the
+# one before it, and the mend rounds repair what is left (run 22, round 2:
+# DRT-0206 on six nets of the early tree and trunk that round 1 had left
+# open). A round already built from the same inputs is kept.
 $(BUILD)/5_3_eco.odb: $(BUILD)/sums/eco
 	@[ -n "$(ECO_ROUNDS)" ] || { echo "eco: no rounds in flow/settings/route.tcl"; exit 1; }
 	@input=$(BUILD)/5_2_route.odb; \
@@ -182,21 +182,36 @@ opens = $(call run,$(2)_extract_slow,ODB=$(1) SPEF=$(BUILD)/$(2)_slow.spef CAP_F
       --list $(BUILD)/$(2).opens > $(LOGS)/$(2)_opens.log; \
     status=$$?; tail -n 5 $(LOGS)/$(2)_opens.log; [ $$status -le 1 ]; }
 
+# Each detailed route on the routed design has left a few clock nets of the
+# root, trunk and early tree open (run 22: six after the repair rounds, five
+# after mend round 1), so the open nets left after the rounds are routed again
+# alone, up to three times. A round already built from the same inputs is kept.
 $(BUILD)/5_4_mend.odb: $(BUILD)/sums/mend
 	@[ -n "$(MEND_ROUNDS)" ] || { echo "mend: no rounds in flow/settings/mend.tcl"; exit 1; }
 	@input=$(BUILD)/5_3_eco.odb; \
 	for round in $(MEND_ROUNDS); do \
 	  stem=$(BUILD)/5_4_mend_$${round}; \
-	  $(call opens,$$input,5_4_mend_$${round}) || exit 1; \
-	  $(call run,5_4_mend_$${round},ROUTE=$$input SPEF_SLOW=$${stem}_slow.spef SPEF_FAST=$${stem}_fast.spef OPENS=$$stem.opens ODB=$$stem.odb \
-	    ROUND=$$round CHANGES=$$stem.changes REPORTS=$(REPORTS) $(OPENROAD) flow/scripts/mend.tcl) || exit 1; \
+	  if [ -f $$stem.odb ] && [ $$stem.odb -nt $(BUILD)/sums/mend ] && [ $$stem.odb -nt $$input ]; then \
+	    echo "mend round $$round: kept from the last build"; \
+	  else \
+	    $(call opens,$$input,5_4_mend_$${round}) || exit 1; \
+	    $(call run,5_4_mend_$${round},ROUTE=$$input SPEF_SLOW=$${stem}_slow.spef SPEF_FAST=$${stem}_fast.spef OPENS=$$stem.opens ODB=$$stem.odb \
+	      ROUND=$$round CHANGES=$$stem.changes REPORTS=$(REPORTS) $(OPENROAD) flow/scripts/mend.tcl) || exit 1; \
+	  fi; \
 	  input=$$stem.odb; \
 	  changes=$$(cat $$stem.changes); \
 	  echo "mend round $$round: $$(grep -c . $$stem.opens) open nets, $$changes nets routed again"; \
 	  [ "$$changes" != 0 ] || break; \
 	done; \
-	$(call opens,$$input,5_4_mend_check) || exit 1; \
-	[ ! -s $(BUILD)/5_4_mend_check.opens ] || { echo "mend: open nets remain after the last round"; exit 1; }; \
+	for pass in 1 2 3 4; do \
+	  $(call opens,$$input,5_4_mend_check) || exit 1; \
+	  [ -s $(BUILD)/5_4_mend_check.opens ] || break; \
+	  [ $$pass != 4 ] || { echo "mend: open nets remain after the last round"; exit 1; }; \
+	  echo "mend: $$(grep -c . $(BUILD)/5_4_mend_check.opens) open nets routed again alone"; \
+	  $(call run,5_4_mend_opens_$$pass,ROUTE=$$input OPENS=$(BUILD)/5_4_mend_check.opens ODB=$(BUILD)/5_4_mend_opens_$$pass.odb \
+	    NAME=mend_opens_$$pass REPORTS=$(REPORTS) $(OPENROAD) flow/scripts/reroute_opens.tcl) || exit 1; \
+	  input=$(BUILD)/5_4_mend_opens_$$pass.odb; \
+	done; \
 	cp $$input $@
 
 # Clock trial: the clock changes listed in flow/settings/clock_eco.tcl, made on
