@@ -28,12 +28,19 @@ if {[dict size $opens] == 0} {
   error "reroute_opens: no open net listed in $::env(OPENS)"
 }
 
+# The trunk rule's double width and spacing left the same few nets of the
+# root and early tree open after every detailed route (run 22), so an open net
+# is routed again at the default width.
 remove_fillers
 global_route -start_incremental
 dict for {name net} $opens {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    puts "reroute_opens: $name loses its non-default rule"
+    $net setNonDefaultRule NULL
   }
 }
 puts "reroute_opens: [dict size $opens] nets routed again"
