@@ -305,13 +305,13 @@ check-handoff-bad: $(BUILD)/6_final.odb
 
 # layout pictures of the placed and the final design, for the run records
 picture: $(BUILD)/3_place.odb
-	ODB=$< IMAGE=runs/$(DESIGN)_place.png xvfb-run -a $(OPENROAD) -gui flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+	ODB=$< IMAGE=runs/$(DESIGN)_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 
 picture-final: $(BUILD)/6_final.odb
 	ODB=$< IMAGE=runs/$(DESIGN).png LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" \
-	  xvfb-run -a $(OPENROAD) -gui flow/scripts/picture.tcl > $(LOGS)/picture_final.log 2>&1
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/scripts/picture.tcl > $(LOGS)/picture_final.log 2>&1
 	ODB=$< IMAGE=runs/$(DESIGN)_clock.png CLOCK_ONLY=1 \
-	  xvfb-run -a $(OPENROAD) -gui flow/scripts/picture.tcl > $(LOGS)/picture_clock.log 2>&1
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/scripts/picture.tcl > $(LOGS)/picture_clock.log 2>&1
 
 # The whole sign-off: every stage to the GDS and the grid run, then the
 # command's whole run beside the project's own checks, which read the grid run

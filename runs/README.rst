@@ -104,7 +104,13 @@ The records beside this file give the runs that decided something:
   split, grouped trees of equal depth, balancing, an early tree for the
   memories and gates and a root delay, five trees judged on run 19's placed
   design at the tree stage and at global route, and one of them routed.
+- ``spi_checks_placement.rst``: the SPI select-edge and write-floor checks
+  on the placed designs before and after the trigger and SPI repairs.
+- ``closure_run22.rst``: run 22, the new layout with those repairs and the
+  flow's own clock tree stage, the repair round that the detailed router
+  stopped, the clock nets that each route left open, and the whole sign-off
+  run.
 
 ``hrx_chip_place.png`` is the placed die of run 10, written by ``make
-picture``; ``hrx_chip.png`` the routed die of run 19, by ``make
-picture-final``.
+picture``; ``hrx_chip.png`` the routed die of run 22 and
+``hrx_chip_clock.png`` its clock nets alone, by ``make picture-final``.
