@@ -162,29 +162,29 @@ their switching current through the ring from the I/O supply pads at the east
 end of the south side (positions 13 to 16) and of the north side (14 to 16).
 Board decoupling for IOVDD belongs at those pads.
 
-On run 19's final layout, at 1.25 times the peak workload's power, the grid
+On run 22's final layout, at 1.25 times the peak workload's power, the grid
 measured:
 
 =========================== ============================== =========================================
-check                       specification                  run 19
+check                       specification                  run 22
 =========================== ============================== =========================================
-static drop                 2 % of 1.2 V per rail          0.446 % on VDD, 0.529 % on VSS
-supply EM, every wire and   under half of the LEF limit    worst 81 % of the bar (a Metal1 rail),
-via                                                        pad entries at most 24 %
+static drop                 2 % of 1.2 V per rail          0.463 % on VDD, 0.527 % on VSS
+supply EM, every wire and   under half of the LEF limit    worst 74 % of the bar (a Metal1 rail),
+via                                                        pad entries at most 25 %
                                                            (``u_pad_vss_n0``, ``u_pad_vss_s0``)
-supply EM, entry arrays     under half of the LEF limit    worst cut 0.496 mA, 10 % of the bar
+supply EM, entry arrays     under half of the LEF limit    worst cut 0.525 mA, 11 % of the bar
 cut by cut                                                 (``u_pad_vss_n0``)
-pad currents                within 1 % of the rail's       VDD 125.04 mA, VSS 125.02 mA, against
-                            cells and macros               125.03 mA
+pad currents                within 1 % of the rail's       VDD and VSS 131.52 mA, against
+                            cells and macros               131.53 mA
 =========================== ============================== =========================================
 
-Run 19's pads deliver these currents at 1.25 times the peak workload:
+Run 22's pads deliver these currents at 1.25 times the peak workload:
 
 ======= ========= ========= ========= ========= =========
 supply  east      north 0   north 1   south     west
 ======= ========= ========= ========= ========= =========
-VDD     6.4 mA    33.3 mA   35.3 mA   42.8 mA   7.2 mA
-VSS     10.3 mA   33.5 mA   32.4 mA   33.5 mA   15.3 mA
+VDD     6.7 mA    35.2 mA   37.4 mA   44.6 mA   7.6 mA
+VSS     10.8 mA   35.5 mA   34.2 mA   35.0 mA   16.1 mA
 ======= ========= ========= ========= ========= =========
 
 The east and west pads carry a sixth to a half of what a north or south pad
@@ -202,7 +202,7 @@ bonded, because the grid analysis draws the current through all ten.
 
 The design plan (Power grid, Electromigration) also gives a Black's-law
 estimate of 0.183 of the LEF limit, which rests on copper's parameters. The
-EM check lists the 535 items of run 19 that are above it as an analysis, and
+EM check lists the 489 items of run 22 that are above it as an analysis, and
 the specification's bar is the one that binds.
 
 Clocks
@@ -321,19 +321,19 @@ through the clear arc, the enable net and the pad's release to the pin at
 high impedance, are timed by ``make spi-release`` at slow on the final
 layout's own extraction, with the timer's clear arcs enabled.
 
-===================================== ================== ======== =============== =========
-part of the release                   timed by           budget   run 19, slow    typ, fast
-===================================== ================== ======== =============== =========
-``spi_csn`` to the clear's driver     sign-off           9 ns     1.717 ns        1.027 ns,
-                                                                                  0.651 ns
-driver to ``spi_miso`` released       make spi-release   9 ns     4.371 ns        not timed
-whole                                                    18 ns    6.088 ns
-===================================== ================== ======== =============== =========
+===================================== ================== ======== ===============
+part of the release                   timed by           budget   run 22, slow
+===================================== ================== ======== ===============
+``spi_csn`` to the clear's driver     sign-off           9 ns     1.467 ns
+driver to ``spi_miso`` released       make spi-release   9 ns     4.004 ns
+whole                                                    18 ns    5.471 ns
+===================================== ================== ======== ===============
 
-The first part's figures are OpenSTA's, with the same constraints, on
-sign-off's extraction of run 19's layout. In sign-off's own timing the driver
-is an endpoint where ``rst_n``'s 7.4 ns bound also ends, with 4.233 ns of
-slack at slow, so sign-off reports that bound there rather than the release.
+The figures are ``make spi-release``'s on sign-off's extraction of run 22's
+layout, the first part as the whole less the second. The typical and fast
+corners were not timed for the release in run 22. In sign-off's own timing
+the driver is also an endpoint of ``rst_n``'s 7.4 ns bound, so sign-off
+reports that bound there rather than the release.
 
 ``trig`` is sampled on ``clk`` through a two-flop synchronizer, so it must be
 high and low for at least two ``clk`` periods (14.8 ns at 135 MHz, interface
@@ -360,7 +360,25 @@ after a write word's last rising edge no rising edge of ``spi_sck`` for 40 ns, a
 
 The last rule matters on a bus that shares ``spi_sck`` with other devices.
 The last bit of a write is held only in the flop that takes ``spi_mosi``, and
-a rising edge for another device within 40 ns replaces it.
+a rising edge for another device within 40 ns replaces it. The request toggle
+is bounded to 2.5 ns into the register file's synchronizer, so the word is
+copied within four ``clk`` periods and 2.5 ns of its last edge (38.9 ns at
+110 MHz), and ``make spi-write-floor`` checks that bound on the final layout.
+
+A rising edge of ``spi_sck`` may follow ``spi_csn`` rising by 2 ns. The
+slave's command, address and request registers, which only ``rst_n`` clears,
+load only at an edge with ``spi_csn`` low, and sign-off times ``spi_csn`` into
+them as it times ``spi_mosi``. The clear of the bit counter does not reach
+them through the decode before that edge. ``make spi-csn-edge`` times both
+paths at each corner on the final layout, with the timer's clear arcs enabled
+for the second:
+
+====================================== ============== ============== ==============
+run 22, final layout                   slow           typical        fast
+====================================== ============== ============== ==============
+``spi_csn`` sampled, least slack       +1.050 ns      +1.382 ns      +1.555 ns
+through the counter's clear, least     -1.157 ns      +0.068 ns      +0.712 ns
+====================================== ============== ============== ==============
 
 Loads
 ~~~~~
@@ -393,12 +411,12 @@ derives.
 Power
 -----
 
-At the peak workload the chip takes 125.6 mW at the typical corner, of which
-120.0 mW is drawn from the core supply (run 19). From VDD
-that is about 100 mA at 1.2 V. The figure is sign-off's power analysis of
-run 19's final layout. Its switching activity is the bench's workload run,
-with every channel active, full-scale input and the shortest interval (256
-samples) at 32 MS/s, and all 288,912 pins were annotated. The static drop
+At the peak workload the chip takes 131.8 mW at the typical corner, of which
+126.0 mW is drawn from the core supply (run 22). From VDD that is about
+105 mA at 1.2 V. The figure is sign-off's power analysis of run 22's final
+layout. Its switching activity is the bench's workload run, with every
+channel active, full-scale input and the shortest interval (256 samples) at
+32 MS/s, and all 286,353 pins were annotated. The static drop
 and EM figures are taken at 1.25 times this load. MBIST's own power near the
 memories is not measured.
 
@@ -499,16 +517,21 @@ SDC       the constraints of each mode: func, shift and mbist
 Open items
 ----------
 
-The chip is not signed off. These items are open in run 19:
+The chip is not signed off. These items are open in run 22:
 
-- Clock insertion is 3.882 ns and skew 1.605 ns from the ``clk`` pad at the
-  slow corner, against 3.5 ns and 0.6 ns, and seven memory clock pins lead
-  the registers by 0.682 to 0.843 ns, below the 0.85 to 1.0 ns window.
-  Setup and hold are met with this tree in every mode and corner. The
-  flow's tree stage now builds the tree of the design plan (Clock tree),
-  split at the memory band, which reached 2.689 ns and 0.747 ns once routed
-  before repair (clock tree design record, tree C). No whole run has been
-  made with it, so the figures of these notes are still run 19's.
+- With the flow's own tree, split at the memory band (design plan, Clock
+  tree), clock insertion is 3.059 ns from the ``clk`` pad at the slow corner,
+  within 3.5 ns, and skew is 0.722 ns at slow in func and 1.035 ns in shift,
+  against 0.6 ns (0.429 ns at fast). Five memory clock pins lead the
+  registers by 1.009 to 1.090 ns, above the 0.85 to 1.0 ns window. Setup and
+  hold are met with this tree in every mode and corner (least +0.172 ns and
+  +0.044 ns).
+- The ADC capture's falling-edge bank, clocked through the capture's
+  inverter, arrives 1.135 ns after the mean of the ``adc_d`` port registers,
+  where sign-off allows 0.9375 ns, and two clock pins (``mosi_bit`` and one
+  more) see a 164.92 ps edge at typical against 150 ps.
+- Six nets of the clock trunk and early tree are at the default width, since
+  the detailed router left them open with the trunk rule (run record 22).
 - The probe build finds a FIFO write under the undelayed hold after a
   restart (design review, R3-7).
 - Scan capture is neither timed nor simulated on the netlist, and no order

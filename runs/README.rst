@@ -53,6 +53,9 @@ run netlist and flow                       stage     WNS (ns)  TNS (ns)   hold  
     1.1), make signoff and --release
 21  run 19's layout at 48f2506 (release  GDS       0.147     0          met      0          0     \-
     1.1), --release and own checks
+22  clean checkout of 8e4c4cf (new RTL,  GDS       0.172     0          met      0          0     \-
+    tree stage), moved to b40a5a6,
+    make signoff
 === ====================================== ========= ========= ========== ======== ========== ===== ============
 
 From run 11 on, the flow runs to the filled GDS. Timing at placement and

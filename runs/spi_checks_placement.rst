@@ -1,5 +1,5 @@
 SPI select edge and write floor on the placed design
-===================================================
+====================================================
 
 The two SPI timing checks of the final layout (``make spi-csn-edge`` and
 ``make spi-write-floor``) were first run on placed designs, before and after
