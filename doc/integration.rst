@@ -448,7 +448,7 @@ directly and must stay high, and it holds off the SPI slave's clear by
 ``spi_csn``, so ``spi_miso`` is driven whatever the level of ``spi_csn``.
 
 There are eight chains. Chain c runs from ``adc_d[c]`` to ``res_d[c]`` for
-c = 0 to 7 and holds 1,263 or 1,264 of the 10,109 scan flops (run 19), so a
+c = 0 to 7 and holds 1,263 or 1,264 of the 10,109 scan flops (run 22), so a
 full load takes 1,264 shift cycles, about 51 µs at 25 MHz.
 
 1. With ``clk`` stopped low, set ``test_mode`` and ``scan_en`` high.
@@ -461,7 +461,7 @@ full load takes 1,264 shift cycles, about 51 µs at 25 MHz.
    pulses, stop ``clk`` low again and raise ``scan_en``.
 
 The 5 ns minimum at the inputs holds the scan data against the ``clk`` tree,
-which the plan budgets at 3.5 ns. In run 19 the shift on the final netlist
+which the plan budgets at 3.5 ns. In run 22 the shift on the final netlist
 passed through every chain with no wrong bit, 2,721 shift cycles in all
 (``make gl-sim``), and each of the 9 domain changes along the chains has its
 lockup latch (``make check-lockups``). Capture has
@@ -488,16 +488,20 @@ both ports of the two record FIFOs included, and destroys their contents.
 5. Lower ``mbist_en`` and repeat boot steps 4 to 8 before the datapath is
    used again.
 
-In run 19 the final netlist finished the test in 5,138 cycles with
+In run 22 the final netlist finished the test in 5,138 cycles with
 ``mbist_fail`` low, and flagged a memory model with one stuck cell
-(``make gl-sim``).
+(``make gl-sim``). The gate-level bench counts from the first rising edge of
+``clk`` at which ``mbist_en`` is high to the first at which it sees
+``mbist_done`` high, one edge after the one that raises it, so 5,138 is the
+one cycle later case of step 3 (the same bench reads 5,137 on the RTL).
 
 Views
 -----
 
 ``make handoff`` writes the views of the final design, one OpenROAD session
-per corner, and fails when a view is missing or empty. None is committed. Run
-19's views were written from run 19's final database.
+per corner, and fails when a view is missing or empty. None is committed.
+The views were last written from run 19's final database, and not from run
+22's.
 
 ========= ==================================================================
 view      content
