@@ -493,7 +493,8 @@ In run 22 the final netlist finished the test in 5,138 cycles with
 (``make gl-sim``). The gate-level bench counts from the first rising edge of
 ``clk`` at which ``mbist_en`` is high to the first at which it sees
 ``mbist_done`` high, one edge after the one that raises it, so 5,138 is the
-one cycle later case of step 3 (the same bench reads 5,137 on the RTL).
+one cycle later case of step 3 (the same bench read 5,137 on the RTL of
+d7dfd26 under Verilator).
 
 Views
 -----

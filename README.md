@@ -56,7 +56,7 @@ run records and the open list only. Release 1.1 is named below, and release
 | static IR drop at 1.25 × peak power | 2% per rail | 0.463% VDD, 0.527% VSS | `make ir-report`, run 22 |
 | supply EM at 1.25 × peak current | half the LEF DC limit | worst 74% of the bar; pad entries' worst cut 11%; 489 items over the Black's-law limit alone | `make supply-em`, run 22 |
 | scan shift through every chain, final netlist | pass | 8 chains, 10,109 flops, 2,721 shift cycles, 0 wrong; 9 lockup latches at 9 domain changes | `make gl-sim`, `make check-lockups`, run 22 |
-| MBIST at 135 MHz, final netlist | pass, and fail on a bad memory | pass in 5,138 cycles as the gate-level bench counts them (from the first rising edge of `clk` with `mbist_en` high to the first at which it sees `mbist_done` high, one edge after the one that raises it; the same bench reads 5,137 on the RTL); bad memory flagged | `make gl-sim`, run 22 |
+| MBIST at 135 MHz, final netlist | pass, and fail on a bad memory | pass in 5,138 cycles as the gate-level bench counts them (from the first rising edge of `clk` with `mbist_en` high to the first at which it sees `mbist_done` high, one edge after the one that raises it; the same bench read 5,137 on the RTL of d7dfd26 under Verilator); bad memory flagged | `make gl-sim`, run 22 |
 | no unknown output after reset (four-state) | pass | pass (1,069 cycles after a 200 ns reset, no X or Z) | `make gl-sim`, run 22 |
 | equivalence and RTL match of the final netlist | proved | passed (6 of 6 items) | sign-off, run 22 |
 | antennas, crossings | clean | pass (antenna 1 of 1, crossings 13 of 13) | sign-off, run 22 |
@@ -96,7 +96,8 @@ longer taken as an edge (the synchronizer and edge register follow the pin
 through the reset); the SPI slave's command, address and request registers
 load only at an edge with `spi_csn` low, so an edge after `spi_csn` rises is
 never taken as a bit whatever the delay of the counter's clear (which misses
-that edge by 2.8 ns on the placed design, `runs/spi_checks_placement.rst`);
+that edge by 2.8 ns on the placed design, `runs/spi_checks_placement.rst`,
+and by 1.157 ns at slow on run 22's layout);
 and the request toggle is bounded to 2.5 ns, so the 110 MHz floor for writes
 holds (38.9 ns against the 40 ns that the last bit is held, where the
 crossing limit alone gave 43.8 ns). Each has a check that failed before it:
